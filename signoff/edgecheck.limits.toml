@@ -64,7 +64,17 @@ output_pct = [0.0, 55.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
 
-# Sustained sphere-box tests per 1,000 core_clk cycles in the workload run: 32 per cycle at 4 test units a tile.
+# The workload run is the power virus: every test unit busy each cycle and every tree bank read each cycle.
+# At 3 test units a tile the ceiling is 24 tests and 8 bank reads a cycle. Both goals are 93.75% of it.
 [[goal]]
 figure = "bench_tests_per_kcycle"
-min = 30000
+min = 22500
+
+[[goal]]
+figure = "bench_bank_reads_per_kcycle"
+min = 7500
+
+# Outline at RTL freeze: four 108 um tiles a row, 7.78 um channels and a 140 um spine (466.56 x 358.29 um).
+[[goal]]
+figure = "die_area_um2"
+max = 167164

@@ -25,3 +25,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Outline at RTL freeze: square at 68% utilisation, 108.00 x 108.00 um.
+[[goal]]
+figure = "die_area_um2"
+max = 11664
