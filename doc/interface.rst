@@ -408,7 +408,7 @@ Each of the eight tiles has the same ports, all on its spine-facing edge, and re
      - sphere-box tests finished in the cycle, for TEST_COUNT
    * - ``node_req_valid``, ``node_req_tag``, ``node_req_addr``
      - out
-     - 1, 3, 11
+     - 1, 4, 11
      - a node read
    * - ``node_req_credit``
      - in
@@ -416,7 +416,7 @@ Each of the eight tiles has the same ports, all on its spine-facing edge, and re
      - one request credit returned
    * - ``node_rsp_valid``, ``node_rsp_tag``, ``node_rsp_data``
      - in
-     - 1, 3, 111
+     - 1, 4, 111
      - the node word of an earlier read (bits [110:0] of the bank row), with its tag
    * - ``cfg_valid``, ``cfg_addr``, ``cfg_data``
      - in
@@ -425,7 +425,7 @@ Each of the eight tiles has the same ports, all on its spine-facing edge, and re
 
 Tasks. The spine holds two task credits for each tile and sends a task only with a credit in hand. A credit comes back with the task's result. A tile takes a task in any cycle, holds at most two, and returns each result exactly once, in any order. Results are never refused.
 
-Node reads. After reset the tile holds four request credits. A request uses one, and the spine returns it on ``node_req_credit`` when the request leaves the spine's four-entry request queue for that tile. A tile has at most eight reads in flight, one for each tag, and the spine answers every request exactly once, in any order. Responses are never refused.
+Node reads. After reset the tile holds eight request credits. A request uses one, and the spine returns it on ``node_req_credit`` when the request leaves the spine's eight-entry request queue for that tile. A tile has at most twelve reads in flight, one for each tag, and the spine answers every request exactly once, in any order. Responses are never refused.
 
 Geometry. ``cfg_addr`` is the geometry word index k of the register map, and every tile keeps its own copy of each word. The spine sends words only while the engine is idle.
 

@@ -176,7 +176,13 @@ Tree walk
 
 A tile walks the tree once for each task. An item is (first child, child count, sphere mask, level). The walk starts with the root alone, as an item of level 0 with all 16 spheres. Each child of an item is read from the tree banks, and each sphere in the item's mask is tested against its box, TEST_UNITS tests a cycle, in ascending sphere order. A leaf that some sphere touches makes the task a hit, and the walk stops once all the leaf's tests are done. Its result goes out at once. Reads still out keep their tags until they are answered and their words are dropped, so the next walk can start in the next cycle. An inner node that some sphere touches adds one item: its children, the spheres that touched it, and its level plus one. The walk is free when no item and no read is left.
 
-Items are kept in one store of 96 entries, used last in first out. The tile issues up to one read a cycle and keeps up to eight in flight, so a burst of returns can add up to eight items while reads for others are still out. With at most 8 children a node and 10 levels below the root, a depth-first walk that expands one item at a time and waits for all its children needs at most 7 x 10 + 1 = 71 entries. So the tile issues freely while the free entries minus the reads in flight exceed 71. Here a read counts as in flight from its request until the last test of its node is done, because only then is its item known. Below that it takes the next item only when no read is in flight, and issues all its children before taking another. The bench asserts that no item finds the store full and that no item goes below level 10.
+Items are kept in one store of 64 entries, used last in first out. The walk takes the item at the top of the store as its current item and reads its children one a cycle, all of them before it takes the next item. The children of a node lie at consecutive indices, so a tile that reads at full rate visits the banks in turn, and the tiles settle into different phases of that turn after their first bank conflicts. A read counts as in flight from its request until the last test of its node is done, because only then is its item known, and each read in flight can still add one item.
+
+The walk takes an item freely while the items in the store plus the reads in flight number fewer than 64 - 10 - 8 + 1 = 47. The taken item adds at most 8 reads, so once every read that has been issued has added its item, the store holds at most 64 - 10 = 54. Otherwise the walk waits until no read is in flight, takes the top item and walks it depth first, one read at a time. When the node that comes back is an inner node that some sphere touches, the rest of the current item goes back onto the store and the child becomes the current item, still depth first. Each such step goes one level deeper, and a node at level 10 is a leaf, so a depth-first walk adds at most 9 items above the point where it began, plus one child that is pushed when it came from the last child of its item. From at most 53 items after the take, the store therefore never holds more than 63 items. The bench asserts that no item finds the store full and that no item goes below level 10.
+
+For example, the workload's tree has eight children a node and three spheres on every node. A tile then reads one node and tests it in every cycle, holds at most 27 items and never leaves free mode. The full 2,047-node tree of fanout 2 reaches the limit of 47 and walks part of its deepest levels depth first.
+
+Credits and tags set the read rate. A request credit goes from the walk through the tile's port register, the transport register and the spine's request register to the grant, and comes back through the credit register, the transport register and the tile's port register, so it is usable seven cycles after the request that spent it. Eight credits keep one read a cycle going with one cycle to spare for a bank conflict. A tag is busy from the request until the last test group of its node has fetched the word, about eleven cycles at full rate, so the tile has twelve tags. Measured on the workload before this change (four credits, eight tags and a store rule that left free mode at 25 items), a tile spent 42% of the window with every test unit busy, 25% waiting on the store rule and 9% waiting on credits (record Workload cycles).
 
 The result carries a score hint: 16 times the number of spheres that touch the root with the task's margin, at most 255, for a hit, and 0 for a free result.
 
@@ -204,7 +210,7 @@ Vertex v is in bank v[1:0], row v[9:2]. A read request drives the macro at once,
 Tree banks and crossbar
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Every tile has a request register at its edge and a four-entry request queue behind it. The queue head, or the request register when the queue is empty, bids for bank n[2:0]. Each bank grants one bid a cycle, in round-robin order over the tiles starting after the tile it granted last (tile 0 first after reset). The bank reads row n[10:3] in the cycle of the grant, and the word passes the return multiplexer into the tile's return register in the next cycle. The round trip therefore follows the interface document (Tile ports). A tile has only one bidder, so it gets at most one word a cycle. Requests of one tile leave in their order of arrival.
+Every tile has a request register at its edge and an eight-entry request queue behind it. The queue head, or the request register when the queue is empty, bids for bank n[2:0]. Each bank grants one bid a cycle, in round-robin order over the tiles starting after the tile it granted last (tile 0 first after reset). The bank reads row n[10:3] in the cycle of the grant, and the word passes the return multiplexer into the tile's return register in the next cycle. The round trip therefore follows the interface document (Tile ports). A tile has only one bidder, so it gets at most one word a cycle. Requests of one tile leave in their order of arrival.
 
 ``req_credit`` pulses in the cycle after the grant. ``bank_reads`` is registered in the same way, so it gives in each cycle the number of banks granted in the cycle before. The RTL asserts that an uncontended queue head is granted at once, that every grant returns its word and tag exactly two cycles later, and that no request queue overflows.
 
