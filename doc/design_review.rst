@@ -123,3 +123,53 @@ Second round
      - high
      - An edge taken in the deciding cycle refuses the start, and the port enable falls at the clock edge that accepts it.
      - ``+test=update``, where MBIST starts under HOLD meet one edge offered a core cycle later in each attempt, until a start is accepted
+
+Walk change
+-----------
+
+The walk's store rule, credits and tags were changed after the RTL freeze, because the workload read 42% of the virus's tests and bank reads (record Workload cycles). The changed part of the plan was reviewed from the requirements and that part alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - W1
+     - A depth-first item's last read is out when the walk takes a new item freely. If that read's touched child then replaced the current item, the new item's unread children would be lost.
+     - high
+     - The plan now says that a read still out when its depth-first item ends adds its item like any other read, which the free take counted, and that only a depth-first current item is replaced by its child.
+     - the walk's assertions that a depth-first item has only its own read out and that a swap completes exactly that read; ``+test=full_tree``, whose fanout-2 tree enters depth-first mode
+   * - W2
+     - With three spheres touching every node, leaves are touched too, so every walk ends at its first leaf and the units are busy about a third of the time.
+     - high
+     - The plan's workload touches every inner node with the three spheres of its mask and just misses every leaf, as the workload case already does.
+     - ``+test=workload`` (tests, bank reads and unit-busy figures)
+   * - W3
+     - With two transport registers each way the credit loop is nine cycles, and eight credits and twelve tags give about 88% of full rate.
+     - medium
+     - The plan fixes one transport register each way and gives the sizes that a second one would need.
+     - ``+test=workload`` throughput against its goals
+   * - W4
+     - Reads of a walk that ended on a touched leaf never finish their tests, so by the plan's wording they stay in flight and the next walk can never end.
+     - medium
+     - A walk's reads stop counting as in flight when it ends and keep only their tags. The RTL already did this.
+     - every colliding edge of the bench, where walks end on a leaf with reads out
+   * - W5
+     - Walk boundaries and the bank conflicts after them leave units and banks idle, so every unit busy and every bank read in every cycle cannot hold over a whole run.
+     - medium
+     - None in the design. The plan states the goals as averages over the workload's window, at 93.75% of the ceiling.
+     - ``+test=workload``
+   * - W6
+     - A request queued behind one that lost a bank conflict waits up to 13 cycles although its own bank is free.
+     - low
+     - The interface states that the round-trip bound holds when neither the request nor an earlier one of the same tile waits for a bank.
+     - the crossbar's assertion that an uncontended queue head is granted at once
+   * - W7
+     - A tree outside the interface (an inner node at level 10, or a child index pointing back up) can push items past level 10 or never end.
+     - low
+     - None. Such a tree breaks the interface's rule, and the bench asserts the level bound.
+     - the item store's level assertion in every run

@@ -429,4 +429,4 @@ Node reads. After reset the tile holds eight request credits. A request uses one
 
 Geometry. ``cfg_addr`` is the geometry word index k of the register map, and every tile keeps its own copy of each word. The spine sends words only while the engine is idle.
 
-Round trip. Without a bank conflict, a response for a request that is on the ``node_req`` pins in cycle k is on the ``node_rsp`` pins in cycle k + 3: the spine's request register at the tile edge takes it at the end of cycle k, the bank arbiter presents its address to the SRAM in cycle k + 1, and the SRAM's word passes the return multiplexer into the return register at the end of cycle k + 2. Counted from the tile's request register to its response register, the round trip is five cycles, against a bound of eight. The three spare cycles are held for transport registers that the floorplan may need.
+Round trip. Without a bank conflict, for the request or for an earlier request of the same tile that still waits in the spine's queue, a response for a request that is on the ``node_req`` pins in cycle k is on the ``node_rsp`` pins in cycle k + 3: the spine's request register at the tile edge takes it at the end of cycle k, the bank arbiter presents its address to the SRAM in cycle k + 1, and the SRAM's word passes the return multiplexer into the return register at the end of cycle k + 2. Counted from the tile's request register to its response register, the round trip is five cycles, against a bound of eight. The three spare cycles are held for transport registers that the floorplan may need.

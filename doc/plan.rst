@@ -180,9 +180,11 @@ Items are kept in one store of 64 entries, used last in first out. The walk take
 
 The walk takes an item freely while the items in the store plus the reads in flight number fewer than 64 - 10 - 8 + 1 = 47. The taken item adds at most 8 reads, so once every read that has been issued has added its item, the store holds at most 64 - 10 = 54. Otherwise the walk waits until no read is in flight, takes the top item and walks it depth first, one read at a time. When the node that comes back is an inner node that some sphere touches, the rest of the current item goes back onto the store and the child becomes the current item, still depth first. Each such step goes one level deeper, and a node at level 10 is a leaf, so a depth-first walk adds at most 9 items above the point where it began, plus one child that is pushed when it came from the last child of its item. From at most 53 items after the take, the store therefore never holds more than 63 items. The bench asserts that no item finds the store full and that no item goes below level 10.
 
-For example, the workload's tree has eight children a node and three spheres on every node. A tile then reads one node and tests it in every cycle, holds at most 27 items and never leaves free mode. The full 2,047-node tree of fanout 2 reaches the limit of 47 and walks part of its deepest levels depth first.
+A depth-first item has only its one read out. If that read is still out when the item has no child left and the walk takes its next item freely, the read adds its item like any other, since the free take counted it. Only while the current item is depth first does a returned child take its place. When a walk ends on a touched leaf, its reads still out no longer count as in flight for the store rule or for the end of the next walk. They keep only their tags until their words come back and are dropped.
 
-Credits and tags set the read rate. A request credit goes from the walk through the tile's port register, the transport register and the spine's request register to the grant, and comes back through the credit register, the transport register and the tile's port register, so it is usable seven cycles after the request that spent it. Eight credits keep one read a cycle going with one cycle to spare for a bank conflict. A tag is busy from the request until the last test group of its node has fetched the word, about eleven cycles at full rate, so the tile has twelve tags. Measured on the workload before this change (four credits, eight tags and a store rule that left free mode at 25 items), a tile spent 42% of the window with every test unit busy, 25% waiting on the store rule and 9% waiting on credits (record Workload cycles).
+For example, the workload's tree has eight children a node, and the three spheres of its mask touch every inner node and just miss every leaf. A tile then reads one node and tests it in every cycle, holds at most 27 items and never leaves free mode. The full 2,047-node tree of fanout 2 reaches the limit of 47 and walks part of its deepest levels depth first.
+
+Credits and tags set the read rate. A request credit goes from the walk through the tile's port register, the transport register and the spine's request register to the grant, and comes back through the credit register, the transport register and the tile's port register, so it is usable seven cycles after the request that spent it. Eight credits keep one read a cycle going with one cycle to spare for a bank conflict. A tag is busy from the request until the last test group of its node has fetched the word, about eleven cycles at full rate, so the tile has twelve tags. Both counts assume exactly one transport register each way between a tile and the spine, so the floorplan must not add another. With two each way the loop is nine cycles, and the tile would need about twelve credits, a twelve-entry spine queue and fourteen tags. Measured on the workload before this change (four credits, eight tags and a store rule that left free mode at 25 items), a tile spent 42% of the window with every test unit busy, 25% waiting on the store rule and 9% waiting on credits (record Workload cycles).
 
 The result carries a score hint: 16 times the number of spheres that touch the root with the task's margin, at most 255, for a hit, and 0 for a free result.
 
@@ -421,7 +423,7 @@ The drop limit of 3% a rail at 1.25 times the virus power is shared between the 
      - 0.8%
      - 0.64%
 
-The virus is the bench's workload run. The SRAMs draw 3 mW each (256x128) and 2 mW (256x64), read every cycle.
+The virus is the bench's workload run. The SRAMs draw 3 mW each (256x128) and 2 mW (256x64), read every cycle. Its figures are averages over the run's measured window, which lies inside the tiles' walks. Every test unit busy and every bank read in every cycle cannot hold at the start and end of each walk, where the root's 16 spheres take six cycles and the last reads drain, so the goals ask for 93.75% of the ceiling. The bench also holds the scheduler full in that window: every tile holds at least one task in every cycle, and all eight hold two in at least 99% of its cycles.
 
 A split analysis can pass at both levels while a cell misses the total. The tile's run feeds its cells from ideal pins, and a top run that sees only each tile's total current spreads it evenly, so a hot test-unit row that draws twice the mean density is missed at the top. The top's analysis must therefore load each tile's power pins with the currents that the tile's own run finds there, and the routed engine is also solved flat, holding every cell of the engine to 3% a rail at 1.25 times the virus power. The second is the project's own script, since sign-off judges each level apart.
 
