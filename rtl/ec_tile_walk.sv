@@ -324,6 +324,11 @@ module ec_tile_walk
     .fetch_level   (fetch_level)
   );
 
+  // A depth-first item has at most its one read out, and only that read can swap with it.
+  assert property (@(posedge clk) disable iff (!checks_on || rst !== 1'b0)
+                   current_valid && current_stepwise |-> outstanding <= OUTSTANDING_W'(1));
+  assert property (@(posedge clk) disable iff (!checks_on || rst !== 1'b0) descend |-> outstanding == OUTSTANDING_W'(1));
+
   // read bookkeeping
   assert property (@(posedge clk) disable iff (!checks_on || rst !== 1'b0) issue |-> !tag_busy[free_tag]);
   assert property (@(posedge clk) disable iff (!checks_on || rst !== 1'b0) credits <= CREDIT_W'(NODE_REQ_CREDITS));

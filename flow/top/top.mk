@@ -56,15 +56,13 @@ $(TOP_DIR)/1_synth.v: $(TOP_DIR)/stamps/1_synth
 top-synth: $(TOP_DIR)/1_synth.v
 
 # Equivalence of the final netlist with the RTL, the tiles as black boxes
-# Two clocks meet at the crossings, which this check leaves to sign-off, so its control rule is off. The
-# reference's findings name an x that the RTL leaves open (the commit unit's word select reads past the end of
-# its group when the slot counter stands at 3, which its sequence never reaches), so an x of the RTL may take any
-# value. Synthesis's inner stages guide the search.
+# Two clocks meet at the crossings, which this check leaves to sign-off, so its control rule is off. An x of the RTL
+# must be matched by the netlist, as at the tile. Synthesis's inner stages guide the search.
 TOP_FINAL_EQUIV := $(TOP_DIR)/final_equivalence
 
 $(TOP_FINAL_EQUIV)/report.json: $(TOP_DIR)/final.v $(TOP_DIR)/1_synth.v $(TOP_RTL) flow/check/equivalence_copy.py tools/equivalence_final_job.yaml
 	$(call final_equivalence,$(TOP_FINAL_EQUIV),$(TOP),$(LIBS_SLOW) $(TOP_MACRO_LIBS),edgecheck_tile,$(TOP_RTL),$<,\
-		core_clk pclk,off,any,$(TOP_DIR)/1_synth_stages)
+		core_clk pclk,off,matched,$(TOP_DIR)/1_synth_stages)
 
 top-final-equivalence: $(TOP_FINAL_EQUIV)/report.json
 
@@ -81,7 +79,7 @@ top-final-equivalence-fault: $(TOP_DIR)/final.v
 
 $(TOP_FAULT_EQUIV)/run/report.json: $(TOP_FAULT_NETLIST) $(TOP_DIR)/1_synth.v
 	$(call final_equivalence,$(TOP_FAULT_EQUIV)/run,$(TOP),$(LIBS_SLOW) $(TOP_MACRO_LIBS),edgecheck_tile,$(TOP_RTL),$<,\
-		core_clk pclk,off,any,$(TOP_DIR)/1_synth_stages)
+		core_clk pclk,off,matched,$(TOP_DIR)/1_synth_stages)
 
 # Layout stages
 # top_stage NAME,PREVIOUS,SCRIPT
