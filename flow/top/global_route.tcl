@@ -13,7 +13,7 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 
 file mkdir $top_out/reports
-global_route -congestion_iterations 100 -congestion_report_file $top_out/reports/6_grt_congestion.rpt
+global_route -congestion_iterations 100 -verbose -congestion_report_file $top_out/reports/6_grt_congestion.rpt
 
 # Port budgets follow the tree's mean arrival, which the SDC finds from the wires at hand.
 estimate_parasitics -global_routing
@@ -28,7 +28,7 @@ repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin 5
 detailed_placement
 check_placement -verbose
-global_route -end_incremental -congestion_report_file $top_out/reports/6_grt_congestion_repaired.rpt
+global_route -end_incremental -verbose -congestion_report_file $top_out/reports/6_grt_congestion_repaired.rpt
 estimate_parasitics -global_routing
 
 write_db $top_out/6_grt.odb
