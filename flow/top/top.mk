@@ -1,7 +1,8 @@
 # Engine top (edgecheck): spine synthesis with the tiles as black boxes, then the layout stages
 
 .PHONY: top top-synth top-floorplan top-pdn top-place top-cts top-grt top-route top-eco top-fill top-final top-views \
-	top-final-equivalence top-final-equivalence-fault top-check top-check-fault top-picture top-final-picture top-bumps top-placeholder top-clock-report
+	top-final-equivalence top-final-equivalence-fault top-check top-check-fault top-picture top-final-picture top-bumps top-placeholder top-clock-report \
+	top-congestion-map
 
 TOP := edgecheck
 TOP_DIR := $(BUILD)/$(TOP)
@@ -200,3 +201,11 @@ $(TOP_DIR)/final.png: $(TOP_DIR)/final.def flow/top/picture.tcl
 		openroad -no_init -exit flow/top/picture.tcl > $(TOP_DIR)/logs/picture_final.log 2>&1
 
 top-final-picture: $(TOP_DIR)/final.png
+
+# Congestion map of global routing: the gcell edges over capacity, over the tiles and macros
+$(TOP_DIR)/congestion.png: $(TOP_DIR)/6_grt.odb flow/top/congestion_map.py
+	python3 flow/top/congestion_map.py --def $(TOP_DIR)/6_grt.def \
+		--lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(TOP_TILE_LEF) \
+		--report $(TOP_DIR)/reports/6_grt_congestion_repaired.rpt --out $@
+
+top-congestion-map: $(TOP_DIR)/congestion.png
