@@ -63,7 +63,7 @@ foreach row {{0 1 2 3} {4 5 6 7}} {
 }
 if {[dict exists $tiles 0] && [dict exists $tiles 4]} {
   set spine [um [expr {[[[dict get $tiles 4] getBBox] yMin] - [[[dict get $tiles 0] getBBox] yMax]}]]
-  if {$spine < 135.0 || $spine > 145.0} { lappend problems "the spine between the rows is [format %.3f $spine] um" }
+  if {$spine < 115.0 || $spine > 125.0} { lappend problems "the spine between the rows is [format %.3f $spine] um" }
 }
 verdict "tile rows, orientations and channels (widest [format %.3f $widest] um)" $problems
 

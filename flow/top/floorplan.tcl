@@ -27,9 +27,10 @@ set core_inset [snap 1.08 $row_height]
 set first_tile_x [expr {ceil(($core_inset + 4.32) / $tile_step) * $tile_step}]
 set tile_pitch [expr {floor(($tile_width + 8.0) / $tile_step) * $tile_step}]
 set channel [expr {$tile_pitch - $tile_width}]
-# At 110 um the spine's strips and the M6 over the macro row could not carry the buses of the eastern tiles past
-# the tree banks (2,253 nets across 2,074 tracks in global routing), so the strips beside the macros are 28 um.
-set spine_height [snap 140.0 $row_height]
+# Only M6 runs east-west over the macro row, so the strips beside it carry most of the buses past the tree banks.
+# With the crossbar centred, 110 um left 7,159 tracks of overflow in global routing and 120 um left 980, all on
+# gcell edges with free tracks, so the strips beside the macros are 18 um.
+set spine_height [snap 120.0 $row_height]
 set core_width [expr {2 * ($first_tile_x - $core_inset) + 3 * $tile_pitch + $tile_width}]
 set core_height [expr {2 * $tile_height + $spine_height}]
 set die_width [expr {$core_width + 2 * $core_inset}]
@@ -75,24 +76,34 @@ if {[llength $queue_banks] != 2 || [llength $vertex_banks] != 4 || [llength $tre
 # Macro row, west to east
 # Numbers are logic column widths. A pair stands back to back, the first R0 with its pins to the west and the second
 # MY with its pins to the east. The two edge queue banks are half height and stack into one column, pins to the
-# east. The columns west of the crossbar are scaled together so that the crossbar column stands midway between the
-# node pins of the outer tiles, which keeps every node bus about equally long.
+# east. Every tree bank stands alone with its pins towards the crossbar (east for banks 0 to 3, west for banks 4
+# to 7), so no bank's pins face the back of its neighbour across a shared column.
+# The crossbar column is centred midway between the node pins of the outer tiles and takes whatever the columns
+# west of it leave, so every node bus is about equally long and the crossbar logic has room on all layers.
 set macro_master [[$block findInst [lindex $tree_banks 0]] getMaster]
 set macro_width [um [$macro_master getWidth]]
-set crossbar_width 24.0
-set west_columns {16.0 7.0 6.0 18.0 6.0}
+set tree_column 6.0
+# The east end has room to spare, so banks 4 to 7, whose pin columns were the tightest in global routing, get wider
+# ones.
+set east_tree_column 10.0
+set west_columns {16.0 5.0 5.0 22.0}
 set crossbar_x [expr {$first_tile_x + (3 * $tile_pitch + $tile_width) / 2}]
-set west_room [expr {$crossbar_x - $crossbar_width / 2 - $core_inset - 9 * $macro_width}]
-set scale [expr {max(0.8, $west_room / [tcl::mathop::+ {*}$west_columns])}]
-lassign [lmap width $west_columns { expr {$width * $scale} }] port_column queue_column vertex_column scheduler_column tree_column
+set west_width [expr {[tcl::mathop::+ {*}$west_columns] + 9 * $macro_width + 3 * $tree_column}]
+set crossbar_width [expr {2 * ($crossbar_x - $core_inset - $west_width)}]
+if {$crossbar_width < 24.0} { error "floorplan: the crossbar column is only $crossbar_width um wide" }
+lassign $west_columns port_column queue_column vertex_column scheduler_column
 set macro_row [list \
   $port_column [list stack {*}$queue_banks] \
   $queue_column [list pair {*}[lrange $vertex_banks 0 1]] \
   $vertex_column [list pair {*}[lrange $vertex_banks 2 3]] \
-  $scheduler_column [list pair {*}[lrange $tree_banks 0 1]] \
-  $tree_column [list pair {*}[lrange $tree_banks 2 3]] \
-  $crossbar_width [list pair {*}[lrange $tree_banks 4 5]] \
-  6.0 [list pair {*}[lrange $tree_banks 6 7]]]
+  $scheduler_column]
+foreach bank [lrange $tree_banks 0 3] {
+  lappend macro_row [list east $bank] $tree_column
+}
+lset macro_row end $crossbar_width
+foreach bank [lrange $tree_banks 4 7] {
+  lappend macro_row [list west $bank] $east_tree_column
+}
 set macro_height [um [$macro_master getHeight]]
 set queue_height [um [[[$block findInst [lindex $queue_banks 0]] getMaster] getHeight]]
 set macro_y [expr {$spine_bottom + [snap [expr {($spine_height - $macro_height) / 2}] $row_height]}]
@@ -106,14 +117,25 @@ foreach entry $macro_row {
     continue
   }
   lassign $entry kind first second
-  if {$kind eq "stack"} {
-    place_macro -macro_name $first -location [list $x $macro_y] -orientation MY
-    place_macro -macro_name $second -location [list $x [expr {$macro_y + $queue_height + $stack_gap}]] -orientation MY
-    set x [expr {$x + $macro_width}]
-  } else {
-    place_macro -macro_name $first -location [list $x $macro_y] -orientation R0
-    place_macro -macro_name $second -location [list [expr {$x + $macro_width}] $macro_y] -orientation MY
-    set x [expr {$x + 2 * $macro_width}]
+  switch $kind {
+    stack {
+      place_macro -macro_name $first -location [list $x $macro_y] -orientation MY
+      place_macro -macro_name $second -location [list $x [expr {$macro_y + $queue_height + $stack_gap}]] -orientation MY
+      set x [expr {$x + $macro_width}]
+    }
+    pair {
+      place_macro -macro_name $first -location [list $x $macro_y] -orientation R0
+      place_macro -macro_name $second -location [list [expr {$x + $macro_width}] $macro_y] -orientation MY
+      set x [expr {$x + 2 * $macro_width}]
+    }
+    east {
+      place_macro -macro_name $first -location [list $x $macro_y] -orientation MY
+      set x [expr {$x + $macro_width}]
+    }
+    west {
+      place_macro -macro_name $first -location [list $x $macro_y] -orientation R0
+      set x [expr {$x + $macro_width}]
+    }
   }
 }
 foreach inst [$block getInsts] {
@@ -132,4 +154,5 @@ source flow/top/scan_swap.tcl
 
 write_db $top_out/2_floorplan.odb
 write_def $top_out/2_floorplan.def
-puts [format "floorplan: die %.3f x %.3f um, spine %.3f um tall, channels %.3f um" $die_width $die_height $spine_height $channel]
+puts [format "floorplan: die %.3f x %.3f um (%.0f um2), spine %.3f um tall, channels %.3f um, crossbar column %.3f um at x %.3f um" \
+  $die_width $die_height [expr {$die_width * $die_height}] $spine_height $channel $crossbar_width $crossbar_x]
