@@ -361,7 +361,53 @@ Top
 
 Four tiles stand in each row, tiles 0 to 3 in the south row from west to east and tiles 4 to 7 in the north row. The north row is placed R0 and the south row MX, so that every tile faces its pins into the spine. A tile's x must lie on both the site grid and its pins' M5 tracks, so tile origins step by 0.432 um, and the channels between tiles are 8 um less the remainder of that step (7.99 um with the first tile).
 
-The spine runs the full die width between the rows and is 140 um tall. Its 14 macros stand upright in one row, never rotated (R0 or MY). Pairs stand back to back, so each pair faces its pins into a logic column. From west to east: the port logic, APB, MBIST controller and synchronisers, the two edge-queue banks stacked in one column (a 256x64 macro is only 42 um tall), the four vertex-table banks, the edge table, scheduler and pose unit, four tree banks, the crossbar column, and four tree banks. The crossbar column stands midway between the node pins of the outer tiles, which keeps the longest node bus at about 244 um. The bands above and below the macro row are 28 um tall. They hold the per-tile port registers and carry the east-west buses past the macros, over which only M6 runs east-west. With a spine of 110 um the buses of the eastern tiles needed 2,253 tracks across tree bank 7, where global routing counted 2,074, so the spine was made taller. The die is then about 468 x 359 um.
+The spine runs the full die width between the rows and is 120 um tall. Its 14 macros stand upright in one row, never rotated (R0 or MY). From west to east: the port logic, APB, MBIST controller and synchronisers, the two edge-queue banks stacked in one column (a 256x64 macro is only 42 um tall), the four vertex-table banks in two back-to-back pairs, the edge table, scheduler and pose unit, tree banks 0 to 3, the crossbar column, and tree banks 4 to 7. The edge queue and vertex table thus stand next to the west-edge ports that feed them.
+
+The node buses set the rest. Each tile's node pins sit in the middle of its spine-facing edge, so the four pin groups of a row lie about 116 um apart, and every bus runs from its group to the crossbar. The crossbar column is therefore centred midway between the node pins of the outer tiles, which keeps the longest node bus at about 234 um, with four tree banks on each side of it. Each tree bank stands alone with its pins towards the crossbar, so no bank's data has to pass over its own macro, and the banks east of the crossbar take 10 um pin columns because the east end of the spine has room to spare. The crossbar column takes the width that the columns west of it leave (31 um). The load port stands in it too, under its north-edge pins, which lie centred on the die.
+
+Only M6 runs east-west over the macro row, so the bands above and below it (18 um each) carry most of the buses past the tree banks. They also hold the per-tile port registers. The height of the spine follows from global routing of these arrangements, with overflow counted against the capacity after the 25% layer adjustment:
+
+.. list-table::
+   :header-rows: 1
+
+   * - arrangement
+     - spine (um)
+     - die (um2)
+     - overflow (tracks)
+     - wire length (um)
+     - worst node-bus path, SS setup (ps)
+   * - tree banks in back-to-back pairs, crossbar column 24 um, east end empty
+     - 140
+     - 167,164
+     - 245
+     - 1,002,769
+     - +252.5
+   * - the same
+     - 110
+     - 153,055
+     - 23,967, not removed
+     - 1,234,053
+     - +205.2
+   * - banks alone and facing the crossbar, crossbar column 63 um
+     - 110
+     - 153,055
+     - 12,290
+     - 1,250,889
+     - +150.9
+   * - the same with a 22 um scheduler column and 6 um bank columns
+     - 125
+     - 160,109
+     - 884
+     - 1,094,442
+     - +232.0
+   * - the same with 10 um columns east of the crossbar
+     - 120
+     - 157,716
+     - 970
+     - 1,109,647
+     - +196.0
+
+At 110 um the overflow lay over the tree banks next to the crossbar and in the bands beside them, where the data of the farther banks and the node buses of the outer tiles pass on M6 and in two 13 um bands. Every gcell edge left over at 120 um has free tracks, and the tightest place is the load bus at the north edge, as it was at 140 um. The die is 466.56 x 338.04 um (157,716 um2).
 
 The core reset synchroniser stands in the north band, midway between the pins of edge_ready and load_ready, because its output closes both ports within the cycle.
 

@@ -141,3 +141,12 @@ One row a run that decided something. WNS, TNS and hold are at SS from the flow'
      -
      -
      -
+   * - Spine floorplan from the node buses
+     - top, 120 um spine
+     - GDS
+     - +0.2
+     - 0
+     - +6.9 at FF
+     - 970 at global route, all on edges with free tracks
+     - 0
+     - spine cells 9,395
