@@ -5,7 +5,8 @@
 FLAT_DIR := $(BUILD)/flat
 FLAT_SELFTEST_DIR := $(BUILD)/flat_selftest
 FLAT_RUNS := func_SS func_TT func_FF shift_SS shift_TT shift_FF
-FLAT_SOURCES := flow/check/flat_design.tcl constraints/edgecheck.func.sdc constraints/edgecheck.shift.sdc
+FLAT_SOURCES := flow/check/flat_design.tcl flow/check/timing_common.tcl constraints/edgecheck.func.sdc \
+	constraints/edgecheck.shift.sdc
 
 # Inputs
 # They can be pointed at copies, for example while the levels are being rebuilt.
@@ -13,7 +14,10 @@ FLAT_TOP_NETLIST ?= $(BUILD)/edgecheck/final.v
 FLAT_TOP_SPEF ?= $(BUILD)/edgecheck/final.spef
 FLAT_TILE_NETLIST ?= $(BUILD)/edgecheck_tile/final.v
 FLAT_TILE_SPEF ?= $(BUILD)/edgecheck_tile/final.spef
-FLAT_INPUTS := $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_TILE_NETLIST) $(FLAT_TILE_SPEF)
+# A corner can be given parasitics of its own.
+$(foreach corner,SS TT FF,$(eval FLAT_TOP_SPEF_$(corner) ?= $$(FLAT_TOP_SPEF))$(eval FLAT_TILE_SPEF_$(corner) ?= $$(FLAT_TILE_SPEF)))
+FLAT_INPUTS := $(FLAT_TOP_NETLIST) $(FLAT_TILE_NETLIST) \
+	$(sort $(foreach corner,SS TT FF,$(FLAT_TOP_SPEF_$(corner)) $(FLAT_TILE_SPEF_$(corner))))
 FLAT_MACRO_LIBS := $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeram_256x128.lib
 
 flat_env = FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
@@ -27,12 +31,15 @@ $(FLAT_DIR)/clock_SS.txt: private LAYOUT_THREADS := 4
 flat-selftest: private LAYOUT_THREADS := 4
 
 # Timing
+flat_corner = $(word 2,$(subst _, ,$*))
+
 # Each mode and corner gets a session of its own, because the port budgets take the clock latency of the
 # session, which would mix across corners.
 $(FLAT_DIR)/timing_%.txt: $(FLAT_INPUTS) flow/check/flat_timing.tcl $(FLAT_SOURCES)
 	@mkdir -p $(FLAT_DIR)/logs
 	@echo "flat timing: $*"
-	@$(flat_env) FLAT_MODE=$(word 1,$(subst _, ,$*)) FLAT_CORNER=$(word 2,$(subst _, ,$*)) FLAT_OUT=$(FLAT_DIR) \
+	@$(flat_env) FLAT_MODE=$(word 1,$(subst _, ,$*)) FLAT_CORNER=$(flat_corner) FLAT_OUT=$(FLAT_DIR) \
+		FLAT_TOP_SPEF=$(FLAT_TOP_SPEF_$(flat_corner)) FLAT_TILE_SPEF=$(FLAT_TILE_SPEF_$(flat_corner)) \
 		$(call layout,flow/check/flat_timing.tcl,$(FLAT_DIR)/logs/timing_$*.log) || \
 		{ grep FAIL $(FLAT_DIR)/logs/timing_$*.log; exit 1; }
 

@@ -1,18 +1,6 @@
 # The engine linked flat from the top's and the tile's own netlists and parasitics, for one mode and corner
 
-proc setting {name default} {
-  if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
-  return $default
-}
-
-proc fail {message} {
-  puts "FAIL $message"
-  exit 1
-}
-
-proc must_exist {path what} {
-  if {![file readable $path] || [file size $path] == 0} { fail "$what $path cannot be read" }
-}
+source flow/check/timing_common.tcl
 
 set mode [setting FLAT_MODE func]
 set corner [setting FLAT_CORNER SS]
@@ -26,28 +14,8 @@ set tile_netlist [setting FLAT_TILE_NETLIST build/edgecheck_tile/final.v]
 set tile_spef [setting FLAT_TILE_SPEF build/edgecheck_tile/final.spef]
 set sdc constraints/edgecheck.$mode.sdc
 set out [setting FLAT_OUT build/flat]
-file mkdir $out/liberty
 
-# Liberty
-# The kit's clock gates carry a condition on CLK to GCLK that OpenSTA reads as closed once scan enable is tied
-# high, which leaves every gated register unclocked in shift. We read copies without that condition.
-set libs [setting FLAT_LIBS_$corner ""]
-if {![llength $libs]} { fail "FLAT_LIBS_$corner names no Liberty file" }
-foreach lib $libs {
-  must_exist $lib Liberty
-  if {[string match *_SEQ_* [file tail $lib]]} {
-    set channel [open $lib]
-    set text [read $channel]
-    close $channel
-    set gates [regsub -all {\n\s*when : "\(ENA\) \+ \(!ENA \* SE\)";} $text "" text]
-    set lib $out/liberty/[file tail $lib]
-    set channel [open $lib w]
-    puts -nonewline $channel $text
-    close $channel
-    puts "liberty: $gates clock gate conditions dropped in [file tail $lib]"
-  }
-  read_liberty $lib
-}
+read_corner_libs [setting FLAT_LIBS_$corner ""] $out/liberty
 
 # Netlists
 must_exist $tile_netlist "tile netlist"
@@ -59,35 +27,10 @@ link_design edgecheck
 set tiles [lsort -dictionary [lmap tile [get_cells -filter "ref_name == edgecheck_tile" *] { get_full_name $tile }]]
 if {![llength $tiles]} { fail "the top netlist holds no edgecheck_tile" }
 
-# Fillers, decaps and taps have no Liberty view and no pins, and link as empty boxes. Any other cell
-# without a view would leave its paths untimed.
-set unlinked {}
-set physical 0
-foreach instance [sta::network_leaf_instances] {
-  if {[$instance liberty_cell] ne "NULL"} continue
-  set pins [$instance pin_iterator]
-  if {[$pins has_next]} {
-    lappend unlinked "[get_full_name $instance] ([get_property $instance ref_name])"
-  } else {
-    incr physical
-  }
-  $pins finish
-}
-if {[llength $unlinked]} { fail "[llength $unlinked] cells have no Liberty view: [lrange $unlinked 0 4]" }
-set leaves [llength [sta::network_leaf_instances]]
-puts "linked: [expr {$leaves - $physical}] timed cells, $physical physical-only cells, tiles [join $tiles {, }]"
+check_linked
+puts "tiles [join $tiles {, }]"
 
 # Parasitics
-proc spef_design {path} {
-  set channel [open $path]
-  set design ""
-  while {[gets $channel line] >= 0} {
-    if {[regexp {^\*DESIGN\s+"([^"]*)"} $line -> design]} break
-  }
-  close $channel
-  return $design
-}
-
 must_exist $top_spef "top SPEF"
 must_exist $tile_spef "tile SPEF"
 if {[set design [spef_design $top_spef]] ne "edgecheck"} { fail "top SPEF $top_spef is of $design" }
@@ -104,3 +47,9 @@ set sta_recovery_removal_checks_enabled 1
 set sta_gated_clock_checks_enabled 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
+
+# Report
+set title "Flat timing of the engine"
+set inputs [list "top netlist $top_netlist" "top SPEF $top_spef" "tile netlist $tile_netlist" \
+  "tile SPEF $tile_spef (once for each of [llength $tiles] tiles)" "constraints $sdc"]
+set interfaces $top_interfaces

@@ -1,7 +1,9 @@
-# Flat setup and hold of the engine across its tiles, for one mode and corner
+# Setup and hold of the engine flat across its tiles, or of one level alone, for one mode and corner
 
-if {[catch {source flow/check/flat_design.tcl} message]} {
-  puts "FAIL flat design could not be loaded: $message"
+set design_script flow/check/flat_design.tcl
+if {[info exists ::env(TIMING_LEVEL)]} { set design_script flow/check/level_design.tcl }
+if {[catch {source $design_script} message]} {
+  puts "FAIL design could not be loaded: $message"
   exit 1
 }
 
@@ -29,12 +31,8 @@ proc section {title script} {
   say [string trimright $text]
 }
 
-say "Flat timing of the engine: mode $mode, corner $corner, times in ps"
-say "top netlist $top_netlist"
-say "top SPEF $top_spef"
-say "tile netlist $tile_netlist"
-say "tile SPEF $tile_spef (once for each of [llength $tiles] tiles)"
-say "constraints $sdc"
+say "$title: mode $mode, corner $corner, times in ps"
+foreach line $inputs { say $line }
 
 # Parasitics
 # Adder outputs that drive nothing have no parasitics, so a few hundred unannotated drivers are normal.
@@ -125,8 +123,84 @@ section "other constraint checks" {
   set text
 }
 
+# Interface paths
+# The worst path into and out of each interface, with the port delay that the constraints give it as its budget.
+# Flat, the tiles' interfaces are their pins in all eight tiles, where no budget applies.
+proc worst_end {side args} {
+  set worst ""
+  foreach end [find_timing_paths -path_delay $side -group_path_count 1 -endpoint_path_count 1 {*}$args] {
+    if {$worst eq "" || [get_property $end slack] < [get_property $worst slack]} { set worst $end }
+  }
+  return $worst
+}
+
+proc interface_path {name direction side args} {
+  set check [dict get {max setup min hold} $side]
+  set end [worst_end $side {*}$args]
+  if {$end eq ""} {
+    lappend ::interface_lines "interface $name $direction $check slack - budget - from - to -"
+    return
+  }
+  with_output_to_variable text { sta::report_path_end $end }
+  set budget -
+  if {[string match {*external delay*} $text] &&
+      ![regexp {(-?\d+\.\d+)\s+-?\d+\.\d+\s+[v^]?\s*(?:input|output) external delay} $text -> budget]} {
+    error "unreadable external delay on the $name path"
+  }
+  # An output delay enters the report negated, as it is taken off the required time.
+  if {$budget ne "-" && $direction eq "out"} { set budget [format %.1f [expr {0.0 - $budget + 0.0}]] }
+  lappend ::interface_lines [format "interface %s %s %s slack %.1f budget %s from %s to %s" $name $direction $check \
+    [get_property $end slack] $budget [get_full_name [get_property $end startpoint]] \
+    [get_full_name [get_property $end endpoint]]]
+  lappend ::interface_reports "-- $name $direction $check" [string trimright $text]
+}
+
+proc interface_table {} {
+  set ::interface_lines {}
+  set ::interface_reports {}
+  foreach {name patterns} $::interfaces {
+    set in_ports [get_ports -quiet $patterns -filter "direction == input"]
+    set out_ports [get_ports -quiet $patterns -filter "direction == output"]
+    if {![llength $in_ports] && ![llength $out_ports]} { error "interface $name has no ports" }
+    foreach side {max min} {
+      if {[llength $in_ports]} { interface_path $name in $side -from $in_ports }
+      if {[llength $out_ports]} { interface_path $name out $side -to $out_ports }
+    }
+  }
+  if {[llength $::tiles] && ![info exists ::env(TIMING_LEVEL)]} {
+    foreach {name patterns} $::tile_interfaces {
+      set pins [get_pins [lmap pattern $patterns { string cat u_tile_*/ $pattern }]]
+      foreach direction {in out} {
+        set through [get_pins -quiet $pins -filter "direction == [dict get {in input out output} $direction]"]
+        if {![llength $through]} continue
+        foreach side {max min} { interface_path "tile $name" $direction $side -through $through }
+      }
+    }
+  }
+  join $::interface_lines \n
+}
+
+section "interface paths" { interface_table }
+section "interface path reports" { join $::interface_reports \n }
+
+# Tile pins
+# The worst slack through each tile pin, for comparison of the tile's timing view with its netlist.
+if {[llength $tiles]} {
+  section "tile pin slacks" {
+    set lines {}
+    foreach tile $tiles {
+      foreach pin [lsort -dictionary [lmap pin [get_pins $tile/*] { get_full_name $pin }]] {
+        if {[string match */core_clk $pin]} continue
+        lappend lines [format "pin %s %s setup %s hold %s" $pin [get_property [get_pins $pin] direction] \
+          [get_property [get_pins $pin] slack_max] [get_property [get_pins $pin] slack_min]]
+      }
+    }
+    join $lines \n
+  }
+}
+
 set setup_worst [worst_slack -max]
 set hold_worst [worst_slack -min]
 say
-say [format "flat %s %s setup %.1f hold %.1f" $mode $corner $setup_worst $hold_worst]
+say [format "%s %s %s setup %.1f hold %.1f" [setting TIMING_LEVEL flat] $mode $corner $setup_worst $hold_worst]
 close $report
