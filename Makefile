@@ -154,10 +154,14 @@ $(TILE_FINAL) &: $(TILE_DIR)/stamps/12_final
 	@echo "layout: 12_final"
 	@$(call layout,flow/tile/final.tcl,$(TILE_DIR)/logs/12_final.log)
 
+# gds_merge LAYOUT,TOP,LEFS,GDS,OUT,LOG[,EMPTY]
+gds_merge = klayout -zz -r flow/lib/gds_merge.py -rd tech=$(KLAYOUT_TECH) -rd lefs="$(3)" -rd gds="$(4)" \
+	$(if $(7),-rd empty="$(7)") -rd layout=$(1) -rd top=$(2) -rd out=$(5) > $(6) 2>&1
+TILE_GDS_LEFS := $(TECH_LEF) $(CELL_LEFS)
+
 $(TILE_DIR)/final.gds: $(TILE_DIR)/final.def flow/lib/gds_merge.py
 	@echo "gds: $@"
-	@klayout -zz -r flow/lib/gds_merge.py -rd tech=$(KLAYOUT_TECH) -rd lefs="$(TECH_LEF) $(CELL_LEFS)" \
-		-rd gds="$(CELL_GDS)" -rd layout=$< -rd top=$(TILE) -rd out=$@ > $(TILE_DIR)/logs/12_gds.log 2>&1
+	@$(call gds_merge,$<,$(TILE),$(TILE_GDS_LEFS),$(CELL_GDS),$@,$(TILE_DIR)/logs/12_gds.log)
 
 tile-final: $(TILE_FINAL) $(TILE_DIR)/final.gds
 
@@ -227,3 +231,4 @@ tile-check-fault: $(TILE_DIR)/6_place.odb
 -include checks.mk
 -include flow/power/power.mk
 -include flow/check/flat.mk
+-include flow/handoff/handoff.mk

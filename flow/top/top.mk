@@ -125,11 +125,11 @@ TOP_FINAL := $(addprefix $(TOP_DIR)/,final.def final.v final.spef $(TOP).lef rep
 $(TOP_FINAL) &: $(TOP_DIR)/stamps/final
 	$(call layout,flow/top/final.tcl,$(TOP_DIR)/logs/final.log)
 
+TOP_GDS_LEFS := $(TECH_LEF) $(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+	$(abspath $(TOP_TILE_LEF))
+
 $(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(TILE_GDS) flow/lib/gds_merge.py
-	klayout -zz -r flow/lib/gds_merge.py -rd tech=$(KLAYOUT_TECH) \
-		-rd lefs="$(TECH_LEF) $(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(abspath $(TOP_TILE_LEF))" \
-		-rd gds="$(CELL_GDS) $(TILE_GDS)" -rd empty="fakeram_*" -rd layout=$< -rd top=$(TOP) -rd out=$@ \
-		> $(TOP_DIR)/logs/final_gds.log 2>&1
+	$(call gds_merge,$<,$(TOP),$(TOP_GDS_LEFS),$(CELL_GDS) $(TILE_GDS),$@,$(TOP_DIR)/logs/final_gds.log,fakeram_*)
 
 top-final: $(TOP_FINAL) $(TOP_DIR)/final.gds
 
