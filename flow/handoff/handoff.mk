@@ -59,14 +59,17 @@ GDS_CHECK_LEVELS ?= $(HANDOFF_LEVELS)
 GDS_CHECK_TILE_DEF ?= $(TILE_DIR)/final.def
 GDS_SELFTEST_DIR := $(HANDOFF_DIR)/gds_selftest
 
+gds_rebuilt = $(GDS_CHECK_DIR)/$(1)
+GDS_CHECK_TOP_GDS = $(CELL_GDS) $(call gds_rebuilt,edgecheck_tile.gds)
+
 handoff-gds-check: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/$(level)/$(level).gds)
 	@rm -rf $(GDS_CHECK_DIR) && mkdir -p $(GDS_CHECK_DIR)
 	@echo "gds rebuild: edgecheck_tile"
-	@$(call gds_merge,$(GDS_CHECK_TILE_DEF),$(TILE),$(TILE_GDS_LEFS),$(CELL_GDS),$(GDS_CHECK_DIR)/edgecheck_tile.gds,\
-		$(GDS_CHECK_DIR)/edgecheck_tile.log)
+	@$(call gds_merge,$(GDS_CHECK_TILE_DEF),$(TILE),$(TILE_GDS_LEFS),$(CELL_GDS),$(call gds_rebuilt,edgecheck_tile.gds),\
+		$(call gds_rebuilt,edgecheck_tile.log))
 	@$(if $(filter edgecheck,$(GDS_CHECK_LEVELS)),echo "gds rebuild: edgecheck" && \
-		$(call gds_merge,$(TOP_DIR)/final.def,$(TOP),$(TOP_GDS_LEFS),$(CELL_GDS) $(GDS_CHECK_DIR)/edgecheck_tile.gds,\
-		$(GDS_CHECK_DIR)/edgecheck.gds,$(GDS_CHECK_DIR)/edgecheck.log,fakeram_*))
+		$(call gds_merge,$(TOP_DIR)/final.def,$(TOP),$(TOP_GDS_LEFS),$(GDS_CHECK_TOP_GDS),$(call gds_rebuilt,edgecheck.gds),\
+		$(call gds_rebuilt,edgecheck.log),fakeram_*))
 	@status=0; for level in $(GDS_CHECK_LEVELS); do \
 		built=$$(sha256sum < $(HANDOFF_DIR)/$$level/$$level.gds | cut -d' ' -f1); \
 		rebuilt=$$(sha256sum < $(GDS_CHECK_DIR)/$$level.gds | cut -d' ' -f1); \
