@@ -1,7 +1,7 @@
 # Hand-off of both levels to chip integration: views, manifest, GDS rebuild check and timing excerpt
 
 .PHONY: handoff handoff-views handoff-gds-check handoff-gds-check-selftest handoff-timing handoff-timing-reports \
-	handoff-view-check
+	handoff-timing-selftest handoff-view-check
 
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_LEVELS := edgecheck_tile edgecheck
@@ -127,3 +127,24 @@ handoff-timing:
 
 handoff-view-check:
 	python3 flow/handoff/tile_view_check.py $(HANDOFF_TIMING)
+
+# Self-test of the excerpt: a copy of the reports with one line it cannot read, and one without a section
+TIMING_SELFTEST_DIR := $(HANDOFF_DIR)/timing_selftest
+
+timing_selftest_copy = rm -rf $(TIMING_SELFTEST_DIR)/$(1) && mkdir -p $(TIMING_SELFTEST_DIR)/$(1) && \
+	cp $(HANDOFF_DIR)/MANIFEST.txt $(TIMING_SELFTEST_DIR)/$(1)/ && \
+	for level in $(HANDOFF_LEVELS) flat; do mkdir -p $(TIMING_SELFTEST_DIR)/$(1)/timing/$$level && \
+		cp $(HANDOFF_TIMING)/$$level/timing_*.txt $(TIMING_SELFTEST_DIR)/$(1)/timing/$$level/; done
+timing_selftest_refused = ! python3 flow/handoff/timing_excerpt.py $(TIMING_SELFTEST_DIR)/$(1) \
+	$(TIMING_SELFTEST_DIR)/$(1).rst > $(TIMING_SELFTEST_DIR)/$(1).log && grep '^FAIL timing excerpt: .*$(2)' \
+	$(TIMING_SELFTEST_DIR)/$(1).log
+
+handoff-timing-selftest:
+	@$(call timing_selftest_copy,bad_line)
+	@sed -i 's/^interface edge in setup slack \([-0-9.]*\)/interface edge in setup slack \1 ps/' \
+		$(TIMING_SELFTEST_DIR)/bad_line/timing/edgecheck/timing_func_SS.txt
+	@$(call timing_selftest_refused,bad_line,unreadable interface line)
+	@$(call timing_selftest_copy,no_section)
+	@sed -i '/^== tile pin slacks/,/^$$/d' $(TIMING_SELFTEST_DIR)/no_section/timing/flat/timing_func_TT.txt
+	@$(call timing_selftest_refused,no_section,no section .tile pin slacks)
+	@echo "timing excerpt self-test: both bad reports were refused"

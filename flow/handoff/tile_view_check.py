@@ -21,8 +21,8 @@ def compare(folder):
     """{corner: {"pins": count, "setup": (difference, pin), "hold": (difference, pin)}}"""
     result = {}
     for corner in CORNERS:
-        view = read(f"{folder}/edgecheck/timing_func_{corner}.txt")["pins"]
-        flat = read(f"{folder}/flat/timing_func_{corner}.txt")["pins"]
+        view = read(f"{folder}/edgecheck/timing_func_{corner}.txt", True)["pins"]
+        flat = read(f"{folder}/flat/timing_func_{corner}.txt", True)["pins"]
         if not view or set(view) != set(flat):
             raise ReportError(f"{corner}: the two sessions list different tile pins")
         figures = {"pins": 0, "setup": (0.0, "-"), "hold": (0.0, "-")}

@@ -47,8 +47,8 @@ def slack(text):
     return None if text.endswith("INF") else float(text)
 
 
-def read(path):
-    """Totals, interface paths and tile pin slacks of one report."""
+def read(path, tile_pins):
+    """Totals, interface paths and, where a level holds tiles, the slack through each tile pin."""
     if not Path(path).is_file():
         raise ReportError(f"{path}: no report")
     lines = [line for line in Path(path).read_text().splitlines() if line.strip()]
@@ -66,6 +66,8 @@ def read(path):
             raise ReportError(f"{path}: unreadable slack line '{line}'")
         if match[1] == "all":
             values = match.groups()[1:]
+            if "-" in values:
+                raise ReportError(f"{path}: no totals in '{line}'")
             totals = {"setup": (number(values[0]), number(values[1]), int(values[2])),
                       "hold": (number(values[3]), number(values[4]), int(values[5]))}
     if totals is None:
@@ -81,7 +83,7 @@ def read(path):
                            "budget": number(budget), "from": start, "to": end})
 
     pins = {}
-    if "tile pin slacks" in found:
+    if tile_pins:
         for line in section(found, "tile pin slacks", path):
             match = PIN.match(line)
             if not match:
@@ -93,5 +95,5 @@ def read(path):
 
 def read_level(folder, level):
     """Every mode and corner of one level: {(mode, corner): report}."""
-    return {(mode, corner): read(Path(folder) / level / f"timing_{mode}_{corner}.txt")
+    return {(mode, corner): read(Path(folder) / level / f"timing_{mode}_{corner}.txt", level != "edgecheck_tile")
             for mode in MODES for corner in CORNERS}
