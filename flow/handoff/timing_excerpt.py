@@ -54,10 +54,19 @@ def manifest_head(folder):
     path = Path(folder) / "MANIFEST.txt"
     if not path.is_file():
         raise ReportError(f"{path}: no manifest")
-    head = dict(line.split(" ", 1) for line in path.read_text().splitlines()[:2] if " " in line)
+    lines = path.read_text().splitlines()
+    head = dict(line.split(" ", 1) for line in lines[:2] if " " in line)
     if not re.fullmatch(r"[0-9a-f]{40}", head.get("commit", "")) or head.get("tree") not in ("clean", "modified"):
         raise ReportError(f"{path}: no commit and tree lines at its head")
-    return head["commit"][:7], head["tree"]
+    spefs = {}
+    for line in lines:
+        match = re.fullmatch(r"([0-9a-f]{64})  (\S+)_(SS|TT|FF)\.spef", line)
+        if match:
+            spefs.setdefault(match[2], set()).add(match[1])
+    if len(spefs) != 2:
+        raise ReportError(f"{path}: SPEF of {len(spefs)} levels, not 2")
+    same = all(len(sums) == 1 for sums in spefs.values())
+    return head["commit"][:7], head["tree"], same
 
 
 def main():
@@ -67,7 +76,7 @@ def main():
     arguments = parser.parse_args()
     timing = Path(arguments.handoff) / "timing"
     try:
-        commit, tree = manifest_head(arguments.handoff)
+        commit, tree, same_spef = manifest_head(arguments.handoff)
         reports = {level: read_level(timing, level) for level, _ in LEVELS}
         views = compare(timing)
     except (ReportError, OSError) as error:
@@ -84,6 +93,8 @@ def main():
         "alone from its own final netlist, parasitics and constraints, the top with the tiles' timing views, and",
         "the engine flat with every tile linked from its own netlist. Times are in ps, and the failing counts are",
         "endpoints. Each run is a session of its own, in mission (func) or scan shift (shift) mode.",
+        "The parasitics are sign-off's extraction of each final layout, "
+        + ("the same for every corner, as the kit has one set of rules." if same_spef else "one for each corner."),
         "",
     ]
     for level, title in LEVELS:
