@@ -1,0 +1,402 @@
+Integration
+===========
+
+The engine (``edgecheck``) goes into the processor as one hard block. Inside it, eight ``edgecheck_tile`` instances stand in two rows of four and face a spine that holds the scheduler, the edge queue, the vertex table, the tree banks and their crossbar, the load port, the APB registers, the memory BIST and all 14 SRAMs. Graph search sends edges and takes verdicts on the west edge, the DMA writes trees and vertices on the north edge, and software reaches the registers over APB. The engine runs on two asynchronous clocks, core_clk at 0.952 ns and pclk at 10 ns.
+
+``make top`` builds the block's hand-off views under ``build/edgecheck/views``: the LEF abstract, the GDS, a Liberty view for each corner (SS, TT and FF), the netlist, the SPEF and the SDC of both modes. Ports, registers and word formats are in the interface document. The specification derives the sizes, budgets and shares that this document uses.
+
+The engine is not signed off. Both levels have had whole sign-off runs, and the top's run is open on its throughput alone (Open items). Measured figures come from those runs and the layouts they judged (record Whole sign-off at both levels, RTL of commit b0f27e0, layout flow of commit f0f4343) unless a table names another record. Figures that rest on the SRAMs' abstract views, their typical-only Liberty or their assumed power are marked as estimates.
+
+Outline and pins
+----------------
+
+The block's origin is its south-west corner. The tile rows sit against the core's south and north edges, the south row mirrored, and the spine fills the band between them with its 14 macros in one row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - source
+   * - die
+     - 466.56 x 358.29 um (167,164 um2)
+     - LEF abstract of the whole runs
+   * - spine height
+     - 140.13 um
+     - top floorplan check of the whole runs
+   * - tile
+     - 108.00 x 108.00 um
+     - tile LEF abstract of the whole runs
+
+The abstract obstructs every layer from M1 to M9 over the whole outline, so the processor routes nothing across the block. Inside the block, M8 and M9 carry power alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - side
+     - layer
+     - count
+   * - ``core_clk``
+     - west, 2.08 um above the south-west corner
+     - M4
+     - 1
+   * - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
+     - west
+     - M4
+     - 36
+   * - ``core_rst_n``, ``presetn``, ``pclk``
+     - west
+     - M4
+     - 3
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr``, ``apb_pwdata``, ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
+     - west
+     - M4
+     - 81
+   * - ``edge_valid``, ``edge_ready``, ``edge_data``
+     - west
+     - M4
+     - 66
+   * - ``verdict_valid``, ``verdict_ready``, ``verdict_data``
+     - west
+     - M4
+     - 34
+   * - ``load_valid``, ``load_ready``, ``load_addr``, ``load_data``
+     - north, centred
+     - M7
+     - 142
+   * - ``VDD``, ``VSS``
+     - top face, straps over the whole block
+     - M9
+     - 46 and 47 straps
+
+Apart from core_clk, the west pins run along the spine's edge from south to north in the order of the table, starting 3 um above the spine's south side. They are spaced evenly to fill that edge (0.528 um now) with a gap of four pitches between groups, so the pitch follows the spine height. The load pins lie on M7, the only signal layer that crosses the north tiles, at a pitch of 0.256 um.
+
+The full pin list with coordinates is in the LEF abstract. The top's layout flow writes it at its last stage (``flow/top/final.tcl``) to ``build/edgecheck/edgecheck.lef`` and copies it into the views. ``flow/top/pins.tcl`` places the pins.
+
+Clocks
+------
+
+core_clk enters at the south-west corner, which the specification puts next to the package's clock bump. A repeated trunk runs north along the west edge to the spine and east along its centre line to a root midway between the outer tile pins. From the root, band trunks of equal depth reach the eight tile pins, and one register tree carries every spine register, clock gate, lockup latch and SRAM clock pin. Three slower buffers ahead of that tree bring the spine's registers level with the tiles' flops, which sit behind the tiles' own trees. pclk enters on the west edge beside the resets and has a small tree of its own for the APB register file.
+
+Every port budget counts from the mean clock arrival at the engine's registers, so the clock's insertion delay inside the engine cancels. The processor must therefore deliver each clock to the neighbours' registers at the engine's mean arrival, not at the engine's pin. The Liberty views give the clock tree path behind ``core_clk`` and ``pclk`` (minimum and maximum) for the processor's tree to balance against.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - measured
+     - limit
+     - source
+   * - core_clk mean arrival at the spine's registers
+     - 555.1 ps at SS, 418.9 ps at TT, 342.3 ps at FF
+     -
+     - record Whole sign-off at both levels
+   * - largest offset of a core_clk port register from that mean, SS
+     - 14.1 ps
+     - 47.6 ps (5% of the period)
+     - record Whole sign-off at both levels
+   * - pclk mean arrival, SS
+     - 127.6 ps
+     -
+     - record Whole sign-off at both levels
+   * - core_clk skew across the engine (spine and tiles timed flat), SS
+     - 64.6 ps
+     - 120 ps
+     - record Flat timing of the engine (second run)
+   * - core_clk skew within a tile, SS
+     - 26.9 ps
+     - 60 ps
+     - record Flat timing of the engine (second run)
+   * - largest insertion delay, clock pin to any flop, SS
+     - 602.9 ps, 647.0 ps with the late derate
+     - 650 ps
+     - record Flat timing of the engine (second run)
+
+Port budgets
+------------
+
+Each budget is the share of the period that the processor uses outside the engine, as the engine's input delay (before an input) and output delay (after an output). Input and output shares are equal in every group. Minimum delays are 0 throughout, so the processor may change an input from the clock edge on, and its registers must accept an output that changes from the clock edge on. The engine was timed with its inputs driven by a BUFx4 and 10 fF on every output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - mission mode
+     - shift mode (both clocks at 10 ns)
+   * - ``edge_*``, ``verdict_*``
+     - core_clk
+     - 40% (380.8 ps)
+     - 40% (4 ns)
+   * - ``load_*``
+     - core_clk
+     - 55% (523.6 ps)
+     - 40% (4 ns)
+   * - ``apb_*``
+     - pclk
+     - 50% (5 ns)
+     - 50% (5 ns)
+   * - ``scan_in[0:15]``, ``scan_out[0:15]``
+     - core_clk
+     - 40% (380.8 ps)
+     - 30% (3 ns)
+   * - ``scan_in[16]``, ``scan_out[16]``
+     - pclk
+     - 50% (5 ns)
+     - 30% (3 ns)
+   * - ``core_rst_n``, ``presetn``
+     - asynchronous
+     - one core_clk period from the pin to its synchroniser, no hold check
+     - the same
+   * - ``test_mode``, ``scan_en``
+     - static
+     - held at 0
+     - held at 1
+
+The whole run met every budget in both modes at SS, TT and FF. Over all paths the worst setup slack was +32.2 ps (mission, SS) and the worst hold slack +9.5 ps (mission, FF), and shift had +0.68 ns of setup at SS (record Whole sign-off at both levels). Paths that touch an SRAM are estimates, because the SRAMs have a typical view only, derated by 10% each way for the corners.
+
+Paths between core_clk and pclk stay inside the engine. Each ends on a two-flop synchroniser or on a word held under a synchronised request, so the processor needs no phase or frequency relation between the two clocks.
+
+A neighbour that is timed before the engine's views are linked takes the engine's share of the period as its own output and input delay. In this example the port names stand for the neighbour's own ports that face those engine pins, and the clocks are the clocks as they reach the neighbour's registers:
+
+.. code-block:: tcl
+
+   # Neighbours of the engine (ps)
+   set core_period 952
+   set apb_period 10000
+
+   # Graph search: edge stream out, verdict stream in
+   set to_engine [get_ports {edge_valid edge_data[*] verdict_ready}]
+   set from_engine [get_ports {edge_ready verdict_valid verdict_data[*]}]
+   set_output_delay -clock core_clk -max [expr {0.60 * $core_period}] $to_engine
+   set_output_delay -clock core_clk -min 0 $to_engine
+   set_input_delay -clock core_clk -max [expr {0.60 * $core_period}] $from_engine
+   set_input_delay -clock core_clk -min 0 $from_engine
+
+   # DMA: load port
+   set to_engine [get_ports {load_valid load_addr[*] load_data[*]}]
+   set from_engine [get_ports load_ready]
+   set_output_delay -clock core_clk -max [expr {0.45 * $core_period}] $to_engine
+   set_output_delay -clock core_clk -min 0 $to_engine
+   set_input_delay -clock core_clk -max [expr {0.45 * $core_period}] $from_engine
+   set_input_delay -clock core_clk -min 0 $from_engine
+
+   # APB bridge
+   set to_engine [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+   set from_engine [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
+   set_output_delay -clock pclk -max [expr {0.50 * $apb_period}] $to_engine
+   set_output_delay -clock pclk -min 0 $to_engine
+   set_input_delay -clock pclk -max [expr {0.50 * $apb_period}] $from_engine
+   set_input_delay -clock pclk -min 0 $from_engine
+
+Once the views are linked, the processor's mission constraints hold the engine's test pins and leave its resets to the engine's synchronisers (here for an instance named ``u_edgecheck``):
+
+.. code-block:: tcl
+
+   # Engine instance, mission mode
+   set_case_analysis 0 [get_pins {u_edgecheck/test_mode u_edgecheck/scan_en}]
+   # The views time both resets as if they were synchronous, but the engine synchronises them itself.
+   set_false_path -to [get_pins {u_edgecheck/core_rst_n u_edgecheck/presetn}]
+
+Supply
+------
+
+The block has one supply pair, VDD and VSS, at 0.7 V nominal. Its pins are the M9 straps, 1.6 um wide and running the full height of the block, every 10 um for each net with the two nets 5 um apart. Below them the top's grid has M8 straps at the same pitch, M7 straps between the signal tracks, over the tiles as well, M5 and M6 straps in the spine and channels, and M1 and M2 rails. A tile's own grid ends in M6 pins, which the M7 straps take from above.
+
+The drop analysis assumes flip-chip bumps over the whole outline at a 50 um pitch, at (25 + 50i, 25 + 50j) um from the block's origin. A bump carries VDD where i + j is even and VSS where it is odd. Each bump is a 20 um square landing on M9 and feeds the grid where its own net's M9 straps cross the landing, two straps a bump and four points along each. The present outline holds 63 bumps (32 VDD and 31 VSS) with 256 VDD and 248 VSS feed points. ``flow/power/bumps.py`` writes the feed list from the top's power grid (``make top-bumps``) into ``flow/power/edgecheck_sources.toml``, and every top build compares the committed list with a fresh one. If the processor's bumps do not land there, the drop figures below do not hold.
+
+The specification holds every cell of the engine to 3% of the supply on each rail at 1.25 times the power virus, which is the bench's workload run. Its power section splits that limit between the engine's two levels, because their drops add: 2.2% for the top (bumps to tile pins and spine cells) and 0.8% for a tile (its pins to its cells). The engine's own share is therefore the whole 3%. The analysis takes the bumps as ideal sources, so the plan leaves no share for the package or the processor's grid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - source
+   * - static drop at 1.25 times the virus, every cell of the engine solved flat
+     - 1.973% (VDD), 1.790% (VSS)
+     - record Flat drop of the engine, estimate
+   * - power under the workload, TT
+     - 146.8 mW
+     - record Whole sign-off at both levels, estimate
+
+They are estimates because the SRAMs draw the specification's assumed power on top of their Liberty view (3 mW for a 256x128 macro and 2 mW for a 256x64, read every cycle), and each tile draws what the tile's own bench drew. The flat solve leaves 1.03 points (VDD) and 1.21 points (VSS) of the 3% unused, which is headroom and not an allocation.
+
+Resets
+------
+
+Both resets are active low, asserted asynchronously and released through a two-flop synchroniser on their own clock, so the processor may drive them from any source. No order is needed between them. The four-phase exchanges between the two sides refuse any request that was raised before the answering side's last reset, so either side may come out of reset first. At power-up we assert both while the clocks start, hold each for at least its minimum with its clock running, release them, and poll STATUS until CORE_UP reads 1. STATUS then reads 0x005 (CORE_UP and IDLE).
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - low for at least
+     - alone, it
+   * - ``core_rst_n``
+     - 8 core_clk cycles with core_clk running, so that the registered reset tree reaches every tile register
+     - closes ``edge_ready``, ``load_ready`` and ``verdict_valid`` at once, clears every valid bit, pointer, credit and counter in the spine and the tiles, and clears GEO_VALID and the core's copy of HOLD. Queued and active edges are dropped with their verdicts. The GEO registers and LOAD_ERROR keep their values. While it is low, CORE_UP reads 0 and every access to a core register or to CMD ends with ``apb_pslverr``. A commit in progress goes on once the core is up and, if its first word had already reached the core, ends with COMMIT_ERROR. ``edge_ready`` stays low until the next commit sets GEO_VALID.
+   * - ``presetn``
+     - 4 pclk cycles with pclk running
+     - clears CTRL, so HOLD reads 0 in the core within four pclk cycles and admission can start again. It ends any commit in progress with GEO_VALID clear and clears LOAD_ERROR. The GEO registers keep their values and the core keeps running. An access that starts in the first pclk cycles after release waits in its access phase until the synchroniser lets it through.
+
+A presetn alone in the middle of an update releases HOLD before the new tree and geometry are complete, so the update must be run again from its start. After a core reset alone, we run the whole update procedure below before any edge is sent.
+
+Loading a tree and geometry
+---------------------------
+
+A new tree, new vertices or new geometry must never meet an edge in progress. Software sets CTRL.HOLD, which stops admission, and waits for STATUS.IDLE. Edges already admitted run to their verdicts, and edges still in the queue wait and are later judged against the new data. ``load_ready`` rises only once IDLE and HOLD are both set, and a commit is accepted only while IDLE is set. The tree and vertex words go in through the load port, and the 111 geometry words go in through the GEO registers and a commit. The two can run at the same time.
+
+A full update, as an APB sequence:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - access
+     - value
+     - then
+   * - 1
+     - write GEO[k] (0x100 + 4k), k = 0 to 110
+     - geometry word k in bits [15:0]
+     - nothing changes in the core until the commit
+   * - 2
+     - write CTRL (0x004)
+     - 0x1 (HOLD)
+     -
+   * - 3
+     - read STATUS (0x00C)
+     -
+     - repeat until IDLE (bit 2) reads 1, after which ``load_ready`` is high
+   * - 4
+     - the DMA writes every node (``load_addr`` 0x000 to 0x7FF) and vertex (0x800 to 0xBFF)
+     -
+     - wait until the DMA has finished and its last transfer was taken
+   * - 5
+     - write CMD (0x008)
+     - 0x1 (COMMIT)
+     - ``apb_pslverr`` if IDLE is clear or a commit is still busy
+   * - 6
+     - read STATUS
+     -
+     - repeat until COMMIT_BUSY (bit 3) reads 0 and GEO_VALID (bit 1) reads 1
+   * - 7
+     - read STATUS
+     -
+     - COMMIT_ERROR (bit 4) and LOAD_ERROR (bit 8) must read 0
+   * - 8
+     - write CTRL
+     - 0x0
+     - admission starts again
+
+GEO_VALID reaches STATUS through a synchroniser and can lag COMMIT_BUSY by up to three pclk cycles, so step 6 polls for both. A write to a GEO register during a commit ends with ``apb_pslverr`` and leaves the word unchanged. If COMMIT_ERROR is set, a core reset interrupted the commit. LOAD_ERROR means a load to an address from 0xC00 up, which the engine takes and drops. Either is cleared by writing 0x4 (CLEAR_ERRORS) to CMD, after which the failed step is run again. The DMA's loads and the commit can run at the same time. An update of the geometry alone leaves out step 4, and an update of the tree alone leaves out steps 1, 5 and 6. The commit's length was not measured. It takes 37 exchanges of three words, each costing two synchroniser round trips between the clocks.
+
+Scan
+----
+
+Every flop is a scan flop except the four of the two reset synchronisers. In scan test ``test_mode`` is held at 1, which opens every clock gate, and ``scan_en`` at 1 shifts the chains. Both clocks shift at 10 ns. ``scan_en`` is held by case analysis in both timing modes, so its own path is not timed, and the tester must let it settle well inside a cycle.
+
+The top has 17 chains. Chain 2t + k (t = 0 to 7, k = 0 or 1) runs from ``scan_in[2t + k]`` straight into chain k of tile t and then through spine flops near that tile to ``scan_out[2t + k]``, all on core_clk. Chain 16 holds the pclk register file. In the spine, a lockup latch stands wherever a chain passes from one branch of the clock tree to another. ASAP7's scan flop has only an inverted output, so a chain may invert.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - tile part
+     - spine part
+     - length
+   * - 2t, t = 0 to 7
+     - core_clk
+     - 5,918
+     - 578
+     - 6,496
+   * - 2t + 1, t = 0 to 7 except chain 7
+     - core_clk
+     - 5,917
+     - 578
+     - 6,495
+   * - 7
+     - core_clk
+     - 5,917
+     - 568
+     - 6,485
+   * - 16
+     - pclk
+     -
+     - 1,966
+     - 1,966
+
+The lengths are those of the whole runs' layouts, with 127 lockup latches over the 16 core_clk chains. The layout flows write each level's part on its final netlist, ``build/edgecheck/reports/scan_lengths.txt`` for the spine and ``build/edgecheck_tile/reports/scan_lengths.txt`` for the tile's two chains. The scan shift check shifted every chain of the final netlists with exactly these lengths (record Whole sign-off at both levels). No capture mode is timed, and no test patterns have been generated.
+
+Memory BIST
+-----------
+
+One controller tests all 14 macros at once with March C- over every row, started through CMD and followed through STATUS. The start is refused while any edge waits in the queue, and HOLD keeps queued edges from draining, so graph search must stop sending edges, and the queue must empty, before HOLD is set. The edge source stays stopped until the test and the reload are over.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - access
+     - value
+     - then
+   * - 1
+     - stop the edge source, and read QUEUE_LEVEL (0x028)
+     -
+     - repeat until it reads 0
+   * - 2
+     - write CTRL (0x004)
+     - 0x1 (HOLD)
+     -
+   * - 3
+     - read STATUS (0x00C)
+     -
+     - repeat until IDLE (bit 2) reads 1
+   * - 4
+     - write CMD (0x008)
+     - 0x2 (MBIST_START)
+     - ``apb_pslverr`` if refused, in which case clear HOLD and go back to step 1
+   * - 5
+     - read STATUS
+     -
+     - repeat until MBIST_DONE (bit 6) reads 1
+   * - 6
+     - read MBIST_RESULT (0x010)
+     -
+     - bit n set means macro n failed, and STATUS.MBIST_FAIL (bit 7) is their OR
+   * - 7
+     - reload the tree and vertex table through the load port (step 4 of the update), then write CTRL
+     - 0x0
+     - admission starts again, and the edge source may resume
+
+The march takes 2,570 core_clk cycles from the accepted start to MBIST_DONE, about 2.45 us. The project's memory BIST check on the final netlists had read MBIST_DONE and the result 2,510 ns after its start write completed. While the test runs, MBIST_BUSY (bit 5) is set and neither the edge port nor the load port is ready. The test leaves every row of every macro at 0, which is why step 7 reloads them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - MBIST_RESULT bits
+     - macros
+     - instances
+   * - 0, 1
+     - edge queue banks 0 and 1 (256x64)
+     - ``u_edge_queue.g_bank[n].u_sram.u_macro``
+   * - 2 to 5
+     - vertex table banks 0 to 3 (256x128)
+     - ``u_vertex_table.g_bank[n].u_sram.u_macro``
+   * - 6 to 13
+     - tree banks 0 to 7 (256x128)
+     - ``u_tree.g_bank[n].u_sram.u_macro``
+
+Open items
+----------
+
+- The top's run is open on its throughput. In the workload run the engine makes 10,152 sphere-box tests and 3,388 tree bank reads per 1,000 cycles (record Whole sign-off at both levels), against locked goals of 22,500 and 7,500.
+- The plan gives the whole 3% drop limit to the engine and none to the package or the processor's grid. The processor team must either set a limit for those above the engine's 3% or agree a share of the engine's unused headroom (Supply).
+- The SRAMs are the kit's placeholder macros, with an abstract LEF, a typical-only Liberty view and no layout. Their paths are timed on that view with a 10% derate each way, the power and drop figures take their assumed power, the block's GDS leaves them empty, and design-rule and layout checks take them as boxes with pins. The real macros need new views, a new layout run and a new drop solve.
+- The slowest tile flop's clock comes close to the 650 ps insertion limit once the late derate is counted (Clocks).
+- Flat timing reads one RC extraction for every corner, because the kit has one set of rules, and analyses no crosstalk.
+- The top's design-rule check ran on a sample of 339 of its 1,692 windows. The kit has no layout-versus-schematic deck, so that check traces metal and vias to the cells' pins without extracting devices, and it has no antenna rules.
+- The flat drop takes each level's own workload, so each tile draws what the tile's own bench drew rather than its share of the top's bench.
+- The outline is a maximum. The die-area goal caps the block at the outline above, and a smaller one moves the west pins, changes the bump count and needs a new feed list.
