@@ -199,11 +199,27 @@ module ec_ctl_apb
   assign geo_select = take ? geo_group : commit_index;
   assign geo_words_valid = ~take;
 
-  for (genvar k = 0; k < CFG_GROUP_WORDS; k++) begin : g_geo_read
-    assign geo_words[16*k +: 16] = (geo_select < CFG_GROUP_W'(CFG_GROUPS)) ? geo[geo_select][k] : '0;
+  // Both selects are written as muxes over the words that exist, so that a group or slot number past the end
+  // reads as zero rather than past the array.
+  always_comb begin
+    geo_words = '0;
+    for (int g = 0; g < CFG_GROUPS; g++) begin
+      if (geo_select == CFG_GROUP_W'(g)) begin
+        for (int k = 0; k < CFG_GROUP_WORDS; k++) begin
+          geo_words[16*k +: 16] = geo[g][k];
+        end
+      end
+    end
   end
 
-  assign geo_word = geo_words[16*geo_slot +: 16];
+  always_comb begin
+    geo_word = '0;
+    for (int k = 0; k < CFG_GROUP_WORDS; k++) begin
+      if (geo_slot == 2'(k)) begin
+        geo_word = geo_words[16*k +: 16];
+      end
+    end
+  end
 
   // Read data
   assign status = {load_error, mbist_fail_sync, mbist_done_sync, mbist_busy_sync, commit_error_sync, commit_busy, idle_sync, geo_valid_sync, core_up};

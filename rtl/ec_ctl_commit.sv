@@ -45,6 +45,7 @@ module ec_ctl_commit
   logic [CFG_GROUP_W-1:0] group_index;
   logic                   sending;
   logic [1:0]             slot;
+  logic [15:0]            slot_word;
   logic                   sent_all;
   logic                   abort_flag;
   logic                   first_word;
@@ -123,10 +124,20 @@ module ec_ctl_commit
     end
   end
 
+  // The slot counter has a fourth value that is never sent, so the word is a mux over the three that exist.
+  always_comb begin
+    slot_word = '0;
+    for (int w = 0; w < CFG_GROUP_WORDS; w++) begin
+      if (slot == 2'(w)) begin
+        slot_word = group[16*w +: 16];
+      end
+    end
+  end
+
   always_ff @(posedge core_clk) begin
     if (sending) begin
       cfg_addr <= CFG_ADDR_W'(group_index) * CFG_ADDR_W'(CFG_GROUP_WORDS) + CFG_ADDR_W'(slot);
-      cfg_data <= group[16*slot +: 16];
+      cfg_data <= slot_word;
     end
   end
 

@@ -2,11 +2,12 @@
 //
 // The walk starts from the root and keeps its items in a last-in first-out
 // store, and the current item's children are read one a cycle under a free
-// tag and a request credit. Items are taken freely while the store has room
-// for every read still out plus a depth-first walk of the rest, and otherwise
-// one at a time with nothing out. A touched leaf ends the walk at once, and
-// the reads it leaves out keep their tags until their words come back and are
-// dropped.
+// tag and a request credit. An item is taken freely while the store has room
+// for every read still out and for all of its children, with enough left for
+// a depth-first walk. Otherwise the walk goes depth first: one read at a time,
+// and a touched inner child swaps places with the rest of its parent. A
+// touched leaf ends the walk at once, and the reads it leaves out keep their
+// tags until their words come back and are dropped.
 module ec_tile_walk
   import edgecheck_pkg::*;
 (
@@ -58,8 +59,7 @@ module ec_tile_walk
     .checks_on (checks_on)
   );
 
-  localparam int ROOM_LIMIT = ITEM_ENTRIES - ITEM_FREE_BOUND;
-  localparam int CREDIT_W = 3;
+  localparam int CREDIT_W = $clog2(NODE_REQ_CREDITS + 1);
 
   localparam int TOUCHED_W = 5;
 
@@ -106,6 +106,9 @@ module ec_tile_walk
 
   // item store
   logic                    pop;
+  logic                    descend;
+  logic [ITEM_W-1:0]       child_item;
+  logic [ITEM_W-1:0]       rest_item;
   logic [ITEM_W-1:0]       top_item;
   logic [ITEM_COUNT_W-1:0] item_count;
 
@@ -115,7 +118,7 @@ module ec_tile_walk
     .test_mode (test_mode),
     .clear     (abort),
     .push      (push),
-    .push_item ({group_first_child, group_extra_children, node_hits, LEVEL_W'(group_level + 1'b1)}),
+    .push_item (descend ? rest_item : child_item),
     .pop       (pop),
     .top_item  (top_item),
     .count     (item_count)
@@ -127,7 +130,7 @@ module ec_tile_walk
   logic [CHILD_COUNT_W-1:0] current_left;
   logic [SPHERES-1:0]       current_mask;
   logic [LEVEL_W-1:0]       current_level;
-  logic                     current_restricted;
+  logic                     current_stepwise;
   logic [OUTSTANDING_W-1:0] outstanding;
   logic [CREDIT_W-1:0]      credits;
   logic [NODE_READS_IN_FLIGHT-1:0] tag_busy;
@@ -141,7 +144,7 @@ module ec_tile_walk
   logic                     walk_free;
 
   assign roomy = (ITEM_COUNT_W + 1)'(item_count) + (ITEM_COUNT_W + 1)'(outstanding)
-               < (ITEM_COUNT_W + 1)'(ROOM_LIMIT);
+               < (ITEM_COUNT_W + 1)'(ITEM_TAKE_LIMIT);
   assign tag_free = !(&tag_busy);
 
   always_comb begin
@@ -153,8 +156,15 @@ module ec_tile_walk
     end
   end
 
+  // A stepwise item has at most one read out, so the node that completes
+  // is its child. A touched inner child becomes the current item, and the
+  // rest of its parent, which still has a child to read, goes onto the store.
+  assign child_item = {group_first_child, group_extra_children, node_hits, LEVEL_W'(group_level + 1'b1)};
+  assign rest_item = {current_address, current_left, current_mask, current_level};
+  assign descend = push && current_valid && current_stepwise;
+
   assign issue = active && current_valid && !abort && (credits != '0) && tag_free
-              && (roomy || current_restricted || outstanding == '0);
+              && (!current_stepwise || outstanding == '0);
   assign pop = active && !abort && (item_count != '0)
             && (!current_valid || (issue && current_left == '0))
             && (roomy || (!current_valid && outstanding == '0));
@@ -167,7 +177,7 @@ module ec_tile_walk
       current_valid <= 1'b1;
     end else if (abort) begin
       current_valid <= 1'b0;
-    end else if (pop) begin
+    end else if (pop || descend) begin
       current_valid <= 1'b1;
     end else if (issue && current_left == '0) begin
       current_valid <= 1'b0;
@@ -176,13 +186,11 @@ module ec_tile_walk
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      current_restricted <= 1'b0;
+      current_stepwise <= 1'b0;
     end else if (start) begin
-      current_restricted <= 1'b0;
+      current_stepwise <= 1'b0;
     end else if (pop) begin
-      current_restricted <= !roomy;
-    end else if (issue && !roomy) begin
-      current_restricted <= 1'b1;
+      current_stepwise <= !roomy;
     end
   end
 
@@ -194,6 +202,8 @@ module ec_tile_walk
       current_level <= '0;
     end else if (pop) begin
       {current_address, current_left, current_mask, current_level} <= top_item;
+    end else if (descend) begin
+      {current_address, current_left, current_mask, current_level} <= child_item;
     end else if (issue) begin
       current_address <= current_address + 1'b1;
       current_left <= current_left - 1'b1;

@@ -1,7 +1,7 @@
 // Tree banks: 2,048 nodes in eight SRAM banks behind an 8x8 read crossbar
 //
 // Each tile's request is registered at the tile edge and then either granted
-// at once or parked in that tile's four-entry request queue. Only the head of
+// at once or parked in that tile's eight-entry request queue. Only the head of
 // each queue bids, so a tile wins at most one bank a cycle, and each bank
 // grants one tile a cycle in round-robin order. The granted word passes the
 // return multiplexer into the tile's return register two cycles after the
@@ -54,7 +54,7 @@ module ec_tree_xbar
   localparam int ROW_W = NODE_W - BANK_W;
   localparam int REQ_W = NODE_TAG_W + NODE_W;
   localparam int QUEUE_DEPTH = NODE_REQ_CREDITS;
-  localparam int COUNT_W = 3;
+  localparam int COUNT_W = $clog2(QUEUE_DEPTH + 1);
 
   // Per-tile request path
   logic [TILES-1:0]                 inbound_valid;

@@ -38,9 +38,9 @@ package edgecheck_pkg;
   localparam int MACROS = 14;
 
   // node reads between a tile and the spine
-  localparam int NODE_TAG_W = 3;
-  localparam int NODE_READS_IN_FLIGHT = 8;
-  localparam int NODE_REQ_CREDITS = 4;
+  localparam int NODE_TAG_W = 4;
+  localparam int NODE_READS_IN_FLIGHT = 12;
+  localparam int NODE_REQ_CREDITS = 8;
 
   // geometry words on the configuration bus
   localparam int CFG_WORDS = 111;
@@ -88,10 +88,13 @@ package edgecheck_pkg;
   localparam int CORDIC_PAIRS = CORDIC_STEPS / 2;
   localparam int CORDIC_PAIR_W = 3;
   localparam int PRODUCT_W = 34;
-  localparam int ITEM_ENTRIES = 96;
+  localparam int ITEM_ENTRIES = 64;
   localparam int ITEM_COUNT_W = 7;
-  localparam int ITEM_FREE_BOUND = 71;
   localparam int MAX_LEVEL = 10;
+  localparam int MAX_CHILDREN = 8;
+  // An item is taken freely only below this many items plus reads in flight: its children then leave the store
+  // at most MAX_LEVEL entries short of full for a depth-first walk.
+  localparam int ITEM_TAKE_LIMIT = ITEM_ENTRIES - MAX_LEVEL - MAX_CHILDREN + 1;
   localparam int LEVEL_W = 4;
   localparam int CHILD_COUNT_W = 3;
   localparam int ITEM_W = NODE_W + CHILD_COUNT_W + SPHERES + LEVEL_W;
