@@ -483,33 +483,30 @@ def add_chosen(builder, rng, chosen, identifiers, junk=None):
         builder.add_edge(start_index, end_index, next(identifiers), result, stats, bits)
 
 
-def case_full_tree():
-    rng = random.Random(404)
-    arm = make_arm(rng, pedestal=1)
-    pedestal = [tuple(arm.base[i] + arm.offset[0][i] for i in range(3))] * 2
-    gap = 16 * MM
-    clearance = arm.radius[0] + gap
-
-    # 1,024 small boxes under the pedestal sphere, just out of its reach
+def under_pedestal(pedestal, clearance, count):
+    """Small boxes spread over the lower half of a sphere around the pedestal sphere, just out of its reach."""
     leaves = []
-    for k in range(1024):
-        z = -1 + (k + 0.5) / 1024
+    for k in range(count):
+        z = -1 + (k + 0.5) / count
         heading = k * math.pi * (3 - math.sqrt(5))
         ring = math.sqrt(1 - z * z)
         direction = (ring * math.cos(heading), ring * math.sin(heading), -abs(z))
-        centre = [pedestal[0][i] + (clearance + 4 * MM) * direction[i] for i in range(3)]
+        centre = [pedestal[i] + (clearance + 4 * MM) * direction[i] for i in range(3)]
         lo = tuple(int(round(c - 4 * MM)) for c in centre)
         hi = tuple(int(round(c + 4 * MM)) for c in centre)
         leaves.append((lo, hi))
+    return leaves
 
-    nodes, used = tree_from_leaves(leaves, 2, extra=pedestal)
-    assert used == 2047
-    builder = CaseBuilder("full_tree", arm, nodes)
 
-    # The free edge is short, so that its depth-0 test is free and walks the
-    # whole tree once. The colliding edge is long enough that the pedestal
-    # sphere reaches the boxes with every margin down to depth 8, so every
-    # test hits after a short walk and none walks the whole tree.
+def pedestal_case(name, rng, arm, nodes, gap):
+    """A free edge whose one test walks every inner node, and an edge that hits with every test.
+
+    The free edge is short, so that its depth-0 test is free and walks the
+    whole tree once. The colliding edge is long enough that the pedestal
+    sphere reaches the boxes with every margin down to depth 8, so every
+    test hits after a short walk and none walks the whole tree.
+    """
+    builder = CaseBuilder(name, arm, nodes)
     chosen = []
     while len(chosen) < 1:
         start_pose = free_poses(builder, rng, 1)[0]
@@ -531,6 +528,69 @@ def case_full_tree():
             chosen.insert(0, (start_pose, end_pose, result, stats))
     add_chosen(builder, rng, chosen, identifier_stream(rng))
     return builder
+
+
+def case_full_tree():
+    rng = random.Random(404)
+    arm = make_arm(rng, pedestal=1)
+    pedestal = [tuple(arm.base[i] + arm.offset[0][i] for i in range(3))] * 2
+    gap = 16 * MM
+
+    # 1,024 small boxes under the pedestal sphere, just out of its reach
+    leaves = under_pedestal(pedestal[0], arm.radius[0] + gap, 1024)
+    nodes, used = tree_from_leaves(leaves, 2, extra=pedestal)
+    assert used == 2047
+    return pedestal_case("full_tree", rng, arm, nodes, gap)
+
+
+# Review finding S1. Along the path that the walk takes newest first, every
+# inner node has eight children and the last one carries the path on, so the
+# other seven wait in the store and it fills by seven items a level. The
+# waiting nodes of the first four levels have eight children with two leaves
+# each, which the walk takes while the path's reads are out, so the store
+# fills faster still. Those of levels 5 to 7 start chains of two children down
+# to level 10, the first child carrying the chain on, which the walk descends
+# depth first once the store is past the take limit. A path of fanout 8 alone
+# would climb no higher than 16 items, because the walk takes the chains of
+# one group before the other groups of that level.
+STORE_FILL_PATH = ("bush", "bush", "bush", "bush", "chains", "chain", "chain")
+
+
+def store_fill_tree(boxes, level=0):
+    def chain(depth):
+        if depth == model.MAX_LEVEL - 1:
+            return TreeNode(children=[TreeNode(next(boxes)), TreeNode(next(boxes))])
+        return TreeNode(children=[chain(depth + 1), TreeNode(next(boxes))])
+
+    def pair():
+        return TreeNode(children=[TreeNode(next(boxes)), TreeNode(next(boxes))])
+
+    def waiting(kind, depth):
+        if kind == "bush":
+            return TreeNode(children=[pair() for _ in range(8)])
+        if kind == "chains":
+            return TreeNode(children=[chain(depth + 1) for _ in range(8)])
+        return chain(depth)
+
+    if level == len(STORE_FILL_PATH):
+        return chain(level)
+    kind = STORE_FILL_PATH[level]
+    return TreeNode(children=[waiting(kind, level + 1) for _ in range(7)] + [store_fill_tree(boxes, level + 1)])
+
+
+def case_store_fill():
+    rng = random.Random(414)
+    arm = make_arm(rng, pedestal=1)
+    pedestal = [tuple(arm.base[i] + arm.offset[0][i] for i in range(3))] * 2
+    gap = 16 * MM
+
+    # leaf boxes as in full_tree, then the tree shape with every inner box loosened over the pedestal
+    boxes = under_pedestal(pedestal[0], arm.radius[0] + gap, model.NODES)
+    rng.shuffle(boxes)
+    root = store_fill_tree(iter(boxes))
+    root.loosen(pedestal)
+    number_tree(root)
+    return pedestal_case("store_fill", rng, arm, node_words(root), gap)
 
 
 def case_bank_conflict():
@@ -1064,6 +1124,7 @@ CASES = {
     "random_a_count": case_random_a_count,
     "random_b_count": case_random_b_count,
     "full_tree": case_full_tree,
+    "store_fill": case_store_fill,
     "bank_conflict": case_bank_conflict,
     "reuse": case_reuse,
     "thin_odd": case_thin_odd,

@@ -14,7 +14,7 @@ import edgecheck_model as model
 import make_cases
 
 CASES_DIR = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
-CASE_NAMES = ("smoke", "random_a", "random_b", "full_tree", "bank_conflict", "thin_odd",
+CASE_NAMES = ("smoke", "random_a", "random_b", "full_tree", "store_fill", "bank_conflict", "thin_odd",
               "list_fill", "reuse", "order_hold", "workload", "random_a_count", "random_b_count")
 GUARD_LIMIT = model.GUARD - 1
 
