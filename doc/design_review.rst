@@ -96,8 +96,8 @@ Second round
    * - S1
      - A stack sized by tree depth times fanout overflows when eight reads are in flight, because several items are expanded before the first answer returns, so a subtree can be lost.
      - high
-     - One last-in first-out store of 96 items. The walk issues freely only while free entries minus reads in flight exceed 71, the depth-first bound for 8 children and 10 levels; below that it expands one item at a time and waits for all its children.
-     - ``+test=full_tree`` with the store-full and level assertions
+     - One last-in first-out store of 64 items. The walk takes an item freely only while items plus reads in flight number fewer than 47, and otherwise walks depth first, one read at a time, which holds the store to 63 items (specification, Tree walk).
+     - ``+test=full_tree``, which walks the full tree and then the store_fill tree, with the store-full and level assertions; the model's store tests (``test_walk_store``)
    * - S2
      - The split IR sign-off sees only each tile's total power at the top, so a test-unit row drawing twice the mean density can exceed 3% while both levels pass.
      - high

@@ -66,6 +66,7 @@ package ec_bench_pkg;
   // In the workload we keep 16 edges queued behind the 8 active ones, which
   // keeps the scheduler full without filling the queue.
   localparam int WORKLOAD_OUTSTANDING = 24;
+  localparam int WORKLOAD_WINDOW = 5000;
   localparam int REFILL_LEVEL = 96;
   localparam real STATUS_LAG_NS = 40.0;
 
@@ -516,6 +517,14 @@ package ec_bench_pkg;
         end
         core_rst_seen = core_rst_n;
       end
+    endfunction
+
+    // The workload's window, for the project's tile-load check, which watches
+    // the tile ports from outside the bench
+    bit window_open = 1'b0;
+
+    function void set_window(bit value);
+      window_open = value;
     endfunction
 
     function void start();
@@ -994,6 +1003,17 @@ package ec_bench_pkg;
       expect_zero_counters("after the core reset on a full queue");
     endtask
 
+    // Review finding S1: the full tree of fanout 2, then a tree that fills
+    // the walk's store past its take limit (see the generator)
+    task test_full_tree();
+      run_case("full_tree", 20, 80);
+      setup_case("store_fill");
+      queue_all_edges();
+      stream(20, 80);
+      wait_for_verdicts("store_fill");
+      check_counters("after store_fill");
+    endtask
+
     task test_list_fill();
       longint bound = 20000;
       run_case("list_fill", 0, 100);
@@ -1157,11 +1177,13 @@ package ec_bench_pkg;
       window_start_ns = $realtime;
       apb_read(ADDR_TEST_COUNT, tests_start);
       tests_start_cycle = cycle;
+      set_window(1'b1);
       apb_read(ADDR_BANK_READ_COUNT, reads_start);
       reads_start_cycle = cycle;
-      wait_core_cycles(10000);
+      wait_core_cycles(WORKLOAD_WINDOW);
       apb_read(ADDR_TEST_COUNT, tests_end);
       tests_end_cycle = cycle;
+      set_window(1'b0);
       apb_read(ADDR_BANK_READ_COUNT, reads_end);
       reads_end_cycle = cycle;
       window_end_ns = $realtime;
@@ -1429,7 +1451,8 @@ package ec_bench_pkg;
         "apb_reset":  test_apb_reset();
         "workload":   test_workload();
         "update":     test_update();
-        "full_tree", "bank_conflict", "thin_odd":
+        "full_tree":  test_full_tree();
+        "bank_conflict", "thin_odd":
           run_case(test_name, 20, 80);
         "reuse":
           run_case(test_name, 10, 70);
