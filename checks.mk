@@ -27,6 +27,8 @@ own-checks:
 	tests/mbist/run.sh rtl
 	tests/mbist/run.sh selftest
 	tests/scan_shift/run.sh selftest
+	tests/tile_load/run.sh rtl
+	tests/tile_load/run.sh selftest
 
 # Own simulations on the final netlists: the scan shift through every chain, the reset from X and the memory BIST
 own-checks-netlist: $(TOP_DIR)/final.v $(TILE_DIR)/final.v

@@ -421,7 +421,7 @@ The drop limit of 3% a rail at 1.25 times the virus power is shared between the 
      - 0.8%
      - 0.64%
 
-The virus is the bench's workload run. The SRAMs draw 3 mW each (256x128) and 2 mW (256x64), read every cycle.
+The virus is the bench's workload run. In its window every tile must hold at least one task in every cycle and both of its tasks in at least 99% of the cycles, counted at the tile ports as tasks sent less results returned. The SRAMs draw 3 mW each (256x128) and 2 mW (256x64), read every cycle.
 
 A split analysis can pass at both levels while a cell misses the total. The tile's run feeds its cells from ideal pins, and a top run that sees only each tile's total current spreads it evenly, so a hot test-unit row that draws twice the mean density is missed at the top. The top's analysis must therefore load each tile's power pins with the currents that the tile's own run finds there, and the routed engine is also solved flat, holding every cell of the engine to 3% a rail at 1.25 times the virus power. The second is the project's own script, since sign-off judges each level apart.
 
