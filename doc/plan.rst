@@ -68,7 +68,7 @@ Tasks and results
 
 A picked entry goes to the pose unit, which computes the midpoint pose and the margin, and then as a task to a tile with a free credit. The task's tag is the index of its in-flight entry (16 entries). The in-flight entry holds the edge slot, start, depth, a dead bit and a held bit. It and the tile's credit are freed only when the task's result returns.
 
-The tile and the in-flight entry are chosen at the pick, and the task is on the tile pins three cycles later, after two stages of the pose unit and the task register. The pick prefers a tile that holds both of its credits, and otherwise takes one that holds a single credit, lowest tile index first. The lowest free in-flight entry gives the tag. Results are registered at the spine side, where they return their credits, and are written into their in-flight entries. The result unit then takes one entry a cycle, round robin over those with a result waiting or a held bit set, and acts on the list and the in-flight table as the table below says.
+The tile and the in-flight entry are chosen at the pick, and the task is on the tile pins four cycles later, after two stages of the pose unit, the task register and the transport register at the tile edge. The pick prefers a tile that holds both of its credits, and otherwise takes one that holds a single credit, lowest tile index first. The lowest free in-flight entry gives the tag. Results are registered at the spine side, where they return their credits, and are written into their in-flight entries. The result unit then takes one entry a cycle, round robin over those with a result waiting or a held bit set, and acts on the list and the in-flight table as the table below says.
 
 .. list-table::
    :header-rows: 1
