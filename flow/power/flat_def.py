@@ -5,7 +5,8 @@
 # Only what the drop analysis reads is written: vias, the cells that draw power, and the two supply nets. Signal
 # nets, pins and rows are left out. Each cell's power comes from its level's own sign-off run
 # (power/instances.tsv): the spine's cells and SRAMs from the top's run, with the specification's SRAM power for the
-# drop analysis added to each SRAM, and each tile copy's cells from the tile's run.
+# drop analysis added to each SRAM, and each tile copy's cells from the tile's run, which measured one copy, scaled by
+# that copy's test count in the same workload window.
 import argparse
 import re
 import sys
@@ -155,6 +156,9 @@ def main():
     parser.add_argument("--sources", required=True, help="TOML with the feed points of each supply under [power]")
     parser.add_argument("--feed-size", type=float, default=1.6,
                         help="side of the square pin at each feed point, in um: the width of the M9 strap under it")
+    parser.add_argument("--tile-tests", help="log with a 'TILE-TESTS NAME COUNT' line for each tile copy: each copy's "
+                        "cells draw the tile run's power scaled by its own test count over the measured copy's")
+    parser.add_argument("--measured-tile", default="u_tile_0", help="the copy whose activity the tile's run measured")
     parser.add_argument("--keep-tiles", action="store_true",
                         help="leave the tiles as macros drawing their macro_mw, as the top's own analysis does")
     parser.add_argument("--lef", nargs="+", required=True, help="LEF files with the cells' and macros' sizes")
@@ -191,6 +195,22 @@ def main():
     if not tiles:
         fail(f"{args.top_def} holds no {args.tile_master}")
     tile_cells = components(tile_text, args.tile_def)
+    scale = {name: 1.0 for name, *_ in tiles}
+    if args.tile_tests:
+        counts = {}
+        for line in Path(args.tile_tests).read_text().splitlines():
+            if line.startswith("TILE-TESTS"):
+                fields = line.split()
+                if len(fields) != 3 or not fields[2].isdigit():
+                    fail(f"{args.tile_tests}: cannot read '{line}'")
+                counts[fields[1]] = int(fields[2])
+        missing_counts = sorted(set(scale) - set(counts))
+        if missing_counts:
+            fail(f"{args.tile_tests} gives no test count for {', '.join(missing_counts)}")
+        if counts.get(args.measured_tile, 0) <= 0:
+            fail(f"{args.tile_tests} gives no tests for the measured copy {args.measured_tile}")
+        scale = {name: counts[name] / counts[args.measured_tile] for name in scale}
+        print("tile copies' power scale: " + ", ".join(f"{name} {scale[name]:.4f}" for name in sorted(scale)))
 
     tile_vias = vias(tile_text, args.tile_def)
     via_names = {definition.split()[1] for definition in tile_vias}
@@ -244,8 +264,8 @@ def main():
                 nx, ny, norient = ox + x, oy + tile_h - y - height, MIRRORED_Y[orient]
             flat = f"{tile_name}/{name}"
             out_cells.append(f"- {flat} {master} + FIXED ( {nx} {ny} ) {norient} ;")
-            out_power.append((flat.replace("\\", ""), watts))
-            tile_total += watts
+            out_power.append((flat.replace("\\", ""), watts * scale[tile_name]))
+            tile_total += watts * scale[tile_name]
         for net in SUPPLIES:
             wiring[net] += move_wiring(tile_wiring[net], place, via_names, prefix)
 
@@ -293,7 +313,7 @@ def main():
         return
     print(f"flat_def: {len(out_cells)} cells that draw power, {len(tiles)} tiles; "
           f"spine and SRAMs {spine_total * 1e3:.3f} mW, tiles {tile_total * 1e3:.3f} mW "
-          f"({tile_total / len(tiles) * 1e3:.3f} mW each)")
+          f"({tile_total / len(tiles) * 1e3:.3f} mW a copy on average)")
 
 
 if __name__ == "__main__":

@@ -46,11 +46,14 @@ ir-maps-selftest:
 
 # Flat drop of the engine (review finding S2)
 # Both levels' final layouts merged flat, every cell drawing the power of its own level's whole run (each tile copy
-# the tile's, cell by cell), the SRAMs the specification's extra power, fed at the bump feed points alone. Each
-# rail is solved in a session of its own, and the map holds every pin to 3% at 1.25 times the virus.
+# the tile's, cell by cell, scaled by its own test count), the SRAMs the specification's extra power, fed at the
+# bump feed points alone. Each rail is solved in a session of its own, and the map holds every pin to 3% at 1.25
+# times the virus.
 FLAT_IR_DIR ?= $(BUILD)/flat_ir
 FLAT_IR_TOP_DEF ?= $(TOP_DIR)/final.def
 FLAT_IR_TILE_DEF ?= $(BUILD)/edgecheck_tile/final.def
+# Each tile copy's test count in the workload window, from the tile-load check (make own-checks)
+FLAT_IR_TILE_TESTS ?= $(BUILD)/ownchecks/tile_load/rtl/sim.log
 FLAT_IR_MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 # flat_def OUT,TOP_POWER,TILE_POWER[,OPTIONS]
 flat_def = python3 flow/power/flat_def.py --top-def $(FLAT_IR_TOP_DEF) --tile-def $(FLAT_IR_TILE_DEF) \
@@ -64,13 +67,15 @@ flat_ir_net = FLAT_IR_DEF=$(1)/flat.def FLAT_IR_POWER=$(1)/power.txt FLAT_IR_NET
 flat-ir: private LAYOUT_THREADS := 4
 flat-ir:
 	@rm -rf $(FLAT_IR_DIR) && mkdir -p $(FLAT_IR_DIR)
-	$(call flat_def,$(FLAT_IR_DIR),$(IR_RUN_TOP)/power/instances.tsv,$(IR_RUN_TILE)/power/instances.tsv)
+	$(call flat_def,$(FLAT_IR_DIR),$(IR_RUN_TOP)/power/instances.tsv,$(IR_RUN_TILE)/power/instances.tsv,\
+		--tile-tests $(FLAT_IR_TILE_TESTS))
 	$(call flat_ir_net,$(FLAT_IR_DIR),VDD,$(FLAT_IR_DIR)/VDD.log) || { grep -E '^FAIL|Error' $(FLAT_IR_DIR)/VDD.log; exit 1; }
 	$(call flat_ir_net,$(FLAT_IR_DIR),VSS,$(FLAT_IR_DIR)/VSS.log) || { grep -E '^FAIL|Error' $(FLAT_IR_DIR)/VSS.log; exit 1; }
 	@grep -h 'PSM-0040' $(FLAT_IR_DIR)/VDD.log $(FLAT_IR_DIR)/VSS.log
 	$(call ir_map,$(FLAT_IR_DIR),edgecheck_flat,3.0,$(IR_MAP_DIR),--sources $(POWER_SOURCES) --parts)
 
-# The flat solve refuses a power list that misses the tile's cells, and a list that names a cell the layout lacks
+# The flat solve refuses a power list that misses the tile's cells, test counts that miss a tile copy, and a list
+# that names a cell the layout lacks
 FLAT_IR_SELFTEST_DIR := $(BUILD)/flat_ir_selftest
 
 flat-ir-selftest: private LAYOUT_THREADS := 4
@@ -80,9 +85,13 @@ flat-ir-selftest:
 	! $(call flat_def,$(FLAT_IR_SELFTEST_DIR)/short,$(IR_RUN_TOP)/power/instances.tsv,$(FLAT_IR_SELFTEST_DIR)/tile_short.tsv) \
 		2> $(FLAT_IR_SELFTEST_DIR)/short.log
 	grep -q 'has no power in' $(FLAT_IR_SELFTEST_DIR)/short.log
+	grep '^TILE-TESTS u_tile_0 ' $(FLAT_IR_TILE_TESTS) > $(FLAT_IR_SELFTEST_DIR)/one_tile.log
+	! $(call flat_def,$(FLAT_IR_SELFTEST_DIR)/short,$(IR_RUN_TOP)/power/instances.tsv,$(IR_RUN_TILE)/power/instances.tsv,\
+		--tile-tests $(FLAT_IR_SELFTEST_DIR)/one_tile.log) 2> $(FLAT_IR_SELFTEST_DIR)/one_tile_refused.log
+	grep -q 'gives no test count for u_tile_1' $(FLAT_IR_SELFTEST_DIR)/one_tile_refused.log
 	$(call flat_def,$(FLAT_IR_SELFTEST_DIR)/extra,$(IR_RUN_TOP)/power/instances.tsv,$(IR_RUN_TILE)/power/instances.tsv,--keep-tiles) \
 		> $(FLAT_IR_SELFTEST_DIR)/extra.log
 	echo 'no_such_cell 1.0e-3' >> $(FLAT_IR_SELFTEST_DIR)/extra/power.txt
 	! $(call flat_ir_net,$(FLAT_IR_SELFTEST_DIR)/extra,VDD,$(FLAT_IR_SELFTEST_DIR)/extra/VDD.log,$(BUILD)/edgecheck_tile/edgecheck_tile.lef)
 	grep -q '^FAIL .* names [0-9]* instances, the DEF holds' $(FLAT_IR_SELFTEST_DIR)/extra/VDD.log
-	@echo "flat-ir-selftest: both bad power lists refused"
+	@echo "flat-ir-selftest: both bad power lists and the short test counts refused"

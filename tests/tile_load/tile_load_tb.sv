@@ -30,6 +30,7 @@ module tile_load_tb;
 
   int     held [TILES];
   longint busy [TILES];
+  longint tests [TILES];
   longint both [TILES];
   longint cycles = 0;
   longint all_both = 0;
@@ -57,6 +58,7 @@ module tile_load_tb;
       all_both += every_tile_both;
       for (int t = 0; t < TILES; t++) begin
         busy[t] += result_tests[3*t +: 3] === 3'(TEST_UNITS);
+        tests[t] += result_tests[3*t +: 3];
         both[t] += held[t] == TASK_SLOTS;
         if (held[t] < 1 || held[t] > TASK_SLOTS) begin
           if (faults == 0)
@@ -84,6 +86,9 @@ module tile_load_tb;
       end
     end
     $display("FIGURE unit_busy_pct %0d", (busy_total * 100 + TILES * cycles / 2) / (TILES * cycles));
+    // The flat drop analysis scales each tile copy's power by these counts.
+    foreach (tests[t])
+      $display("TILE-TESTS u_tile_%0d %0d", t, tests[t]);
     $display("both tasks held by tiles 0 to 7 in%s of %0d window cycles, by all eight at once in %0d", shares,
              cycles, all_both);
     if (cycles == 0)
