@@ -1,6 +1,6 @@
 # Checks of both levels: model, bench and mutants, own simulations, early sign-off and the CI gate
 
-.PHONY: test ci signoff model-test bench-tile bench-top own-checks own-checks-netlist early-tile early-top \
+.PHONY: test ci signoff release model-test bench-tile bench-top own-checks own-checks-netlist early-tile early-top \
 	flow-gate-tile flow-gate-top flow-gate-selftest gate-tile gate-top
 
 SIGNOFF ?= signoff
@@ -87,7 +87,13 @@ ci:
 # since the top reads its verdict), then the project's own scripts on the final results.
 signoff:
 	$(MAKE) tile tile-final-equivalence
-	$(SIGNOFF) run signoff/edgecheck_tile.toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/edgecheck_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RUN_FLAGS)
 	$(MAKE) top top-final-equivalence
-	$(SIGNOFF) run signoff/edgecheck.toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/edgecheck.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RUN_FLAGS)
 	$(MAKE) own-checks own-checks-netlist flat-timing flat-clock ir-maps flat-ir flat-ir-selftest
+
+# Release: the whole sign-off with the release bars, recorded in runs/signoff.csv, and then the hand-off views and
+# their timing on the same layouts
+release:
+	$(MAKE) signoff SIGNOFF_RUN_FLAGS="--release --record"
+	$(MAKE) handoff-timing handoff-view-check handoff-gds-check
