@@ -17,8 +17,6 @@ define handoff_level
 $(HANDOFF_DIR)/$(1)/$(1).gds: $(2)/$(1).gds
 $(HANDOFF_DIR)/$(1)/$(1).lef: $(2)/$(1).lef
 $(HANDOFF_DIR)/$(1)/$(1).v: $(2)/$(1).v
-$(HANDOFF_DIR)/$(1)/$(1).func.sdc: $(2)/$(1).func.sdc
-$(HANDOFF_DIR)/$(1)/$(1).shift.sdc: $(2)/$(1).shift.sdc
 $(HANDOFF_DIR)/$(1)/$(1)_SS.lib: $(2)/$(1)_slow.lib
 $(HANDOFF_DIR)/$(1)/$(1)_TT.lib: $(2)/$(1)_typical.lib
 $(HANDOFF_DIR)/$(1)/$(1)_FF.lib: $(2)/$(1)_fast.lib
@@ -32,16 +30,36 @@ endef
 
 $(eval $(call handoff_level,edgecheck_tile,$(TILE_VIEW_OUT)))
 $(eval $(call handoff_level,edgecheck,$(TOP_VIEW_OUT)))
-# The tile's mode files source its common constraints.
-$(HANDOFF_DIR)/edgecheck_tile/edgecheck_tile.sdc: $(TILE_VIEW_OUT)/edgecheck_tile.sdc
 
-HANDOFF_FILES := $(HANDOFF_DIR)/edgecheck_tile/edgecheck_tile.sdc \
-	$(foreach level,$(HANDOFF_LEVELS),$(addprefix $(HANDOFF_DIR)/$(level)/$(level),.gds .lef .v .func.sdc .shift.sdc \
-		$(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef)))
+HANDOFF_COPIES := $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(HANDOFF_DIR)/$(level)/$(level),.gds .lef .v \
+	$(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef)))
 
-$(HANDOFF_FILES):
+$(HANDOFF_COPIES):
 	@mkdir -p $(@D)
 	cp $< $@
+
+# Constraints by mode
+# The project's constraints take their port budgets' reference pins from sign-off's helper. The hand-off copies are
+# written from each level's final netlist and slow-corner parasitics with those pins resolved, so that they read
+# alone. The top's take the tile's hand-off timing view.
+HANDOFF_SDCS := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,func shift,$(HANDOFF_DIR)/$(level)/$(level).$(mode).sdc))
+
+# handoff_sdc LEVEL,MODE
+define handoff_sdc
+$(HANDOFF_DIR)/$(1)/$(1).$(2).sdc: private LAYOUT_THREADS := 4
+$(HANDOFF_DIR)/$(1)/$(1).$(2).sdc: constraints/$(1).$(2).sdc flow/handoff/resolved_sdc.tcl \
+		$(addprefix $(HANDOFF_DIR)/$(1)/$(1),.v _SS.spef) $(if $(filter edgecheck,$(1)),$(HANDOFF_DIR)/edgecheck_tile/edgecheck_tile_SS.lib)
+	@mkdir -p $$(@D)/logs
+	@echo "constraints: $(1) $(2), reference pins resolved"
+	@$$(call level_timing_env,$(1),$(2),SS) TIMING_SDC=$$< FLAT_OUT=$$(@D)/logs RESOLVED_SDC=$$@ \
+		$$(call layout,flow/handoff/resolved_sdc.tcl,$$(@D)/logs/$(1).$(2).sdc.log) || \
+		{ grep FAIL $$(@D)/logs/$(1).$(2).sdc.log; rm -f $$@; exit 1; }
+	@grep -q reference_pin $$@ || { echo "FAIL $$@ has no resolved reference pin"; rm -f $$@; exit 1; }
+endef
+
+$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,func shift,$(eval $(call handoff_sdc,$(level),$(mode)))))
+
+HANDOFF_FILES := $(HANDOFF_COPIES) $(HANDOFF_SDCS)
 
 # The top reads the tile's views when make starts, so the tile's are built by a make of their own first.
 handoff:
