@@ -9,7 +9,19 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # The platform takes clock wires at 51 ohm/um, where the tree will run on M5 at 19.
 set_wire_rc -clock -layer $clock_wire_layer
 
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer {*}$::env(CTS_TOOL_ARGS)
+# Gated branches first
+# Built in one pass, the tree reached the first gate 145 ps after the pin, spent about 110 ps behind the widest gates
+# (the kinematics datapath and the test units, 1,188 and 888 registers) and was 252 ps long. Built first with the
+# 16x and 24x buffers those branches are three levels, and the tree that the main pass balances them in is 234 ps.
+set gated_nets {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
+    }
+}
+clock_tree_synthesis -clk_nets $gated_nets -buf_list $clock_buffers -root_buf $clock_gated_root_buffer \
+    {*}$::env(CTS_TOOL_ARGS)
+clock_tree_synthesis -clk_nets core_clk -buf_list $clock_buffers -root_buf $clock_root_buffer {*}$::env(CTS_TOOL_ARGS)
 
 # Port delays now count from the tree's mean arrival, which the SDC finds from the wires at hand.
 estimate_parasitics -placement

@@ -30,8 +30,9 @@ set place_density 0.72
 set port_buffer BUFx2_ASAP7_75t_L
 
 # Clock tree
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_gated_root_buffer BUFx16f_ASAP7_75t_L
 set clock_wire_layer M5
 set hold_margin 5
 
