@@ -96,14 +96,16 @@ foreach inst [$block getInsts] {
 
 # Trunk
 # From the corner entry the trunk runs north along the west edge to the spine's centre line, then east along it to
-# the root, which stands midway between the outer tile pins. It takes a buffer about every 45 um on the way north
-# and one in every logic column on the way east, so no stage drives a long unbuffered wire.
+# the root, which stands midway between the outer tile pins. It takes a buffer about every 90 um, in a logic column
+# on the way east. A 45 um stage took 22 to 25 ps at SS, nearly all of it in the buffer, and a 90 um stage takes
+# about 30 ps, so the root comes some 50 ps sooner. Spans of 160 um and more let the wire set the time.
 set trunk_cell BUFx12f_ASAP7_75t_L
+set trunk_span 90.0
 set tile_x [lmap t {0 1 2 3} { um [lindex [[[$block findInst u_tile_$t] findITerm core_clk] getAvgXY] 1] }]
 set root_x [column_x [expr {([lindex $tile_x 0] + [lindex $tile_x 3]) / 2}]]
 set west_x [expr {[um [[$block getCoreArea] xMin]] + 1.0}]
 set south_y [expr {[um [[$block getCoreArea] yMin]] + 1.0}]
-set steps [expr {int(ceil(($spine_centre - $south_y) / 45.0))}]
+set steps [expr {int(ceil(($spine_centre - $south_y) / $trunk_span))}]
 set points {}
 for {set step 0} {$step <= $steps} {incr step} {
   lappend points [list $west_x [expr {$south_y + $step * ($spine_centre - $south_y) / $steps}]]
@@ -113,7 +115,7 @@ foreach column $columns {
   lassign $column west east
   set x [expr {($west + $east) / 2}]
   if {$x >= $root_x - 20.0} break
-  if {$x - $last_x < 20.0} continue
+  if {$x - $last_x < 0.8 * $trunk_span} continue
   lappend points [list $x $spine_centre]
   set last_x $x
 }
