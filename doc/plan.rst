@@ -377,23 +377,32 @@ Crossings between core_clk and pclk are bounded by one core_clk period with set_
 Clocking
 --------
 
-core_clk enters at the southwest corner. A trunk runs north along the west edge to the spine and east along its centre line to a root midway between the outer tile pins, with a buffer about every 45 um on the way north and one in every logic column on the way east. From the root a trunk in each band, 3 um from its tile row, reaches that row's four tile pins through a repeater and a branch buffer each way, so every tile pin is four stages and about 230 um of wire from the root. The spine's registers, clock gates and lockup latches hang on one register tree under the root, behind three slower buffers that bring them level with the tiles' flops, which sit about 230 ps behind their pins, which balances gated registers against free ones. Each clock gate stands at the median of its registers, so that no gated branch sets the depth of the whole tree. The SRAM clock pins hang on the register tree rather than on a macro tree of their own. The trunk buffers stand in the spine and along the west edge, not over the test-unit rows.
+core_clk enters at the southwest corner. A trunk runs north along the west edge to the spine and east along its centre line to a root midway between the outer tile pins, with a buffer about every 90 um, the ones on the way east in logic columns. A buffer drives 90 um of wire in about 30 ps at SS, against 22 to 25 ps for 45 um, since most of a stage's delay is in the buffer itself; spans of 160 um and more are slower again, because the wire then sets the time. From the root a trunk in each band, 3 um from its tile row, reaches that row's four tile pins through a repeater and a branch buffer each way, so every tile pin is four stages and about 230 um of wire from the root. The trunk buffers stand in the spine and along the west edge, not over the test-unit rows.
+
+Inside a tile the tree is built with a skew bound, in two passes. The branches behind the clock gates are built first, with 16x and 24x buffers, and the main tree then balances each gate by the delay behind it. Nearly every tile flop is gated, and the two widest gates (the kinematics datapath and the test units, about 1,000 registers each) set the depth: built in one pass their branches took about 110 ps and the tree 252 ps, and built first they take three levels and the tree 234 ps. The tile's latency behind its clock pin, which its timing view gives (about 215 ps at the pins' slew), must be matched by the band trunks, so that the tiles' flops arrive with the spine's registers.
+
+The spine's registers, clock gates and lockup latches hang on one register tree under the root, behind three slower buffers that bring them level with the tiles' flops. The gated branches are built first and the register tree then counts the time behind each gate, which balances gated registers against free ones. Each clock gate stands at the median of its registers. That does not keep the widest gated branches from setting the depth of the tree: the eight edge-table slot gates each clock 261 registers spread over most of the spine (about 150 by 117 um), their branches take 120 to 160 ps, and the tree reaches them 160 ps before its last register and pads the rest to match, with 134 buffers that drive a single load. The tree builder makes the gated branches of SLVT buffers, here and in the tile, while the trees above them are LVT, so a balance made at SS holds less well at FF. The SRAM clock pins hang on the register tree rather than on a macro tree of their own.
 
 .. list-table::
    :header-rows: 1
 
    * - target
      - limit
+     - flat engine at SS
    * - insertion delay, clock pin to any flop
-     - 650 ps
+     - 650 ps, and 620 ps with the late derate to keep 30 ps in hand
+     - 534.8 ps, 571.9 ps with the late derate
    * - skew within a tile
      - 60 ps
+     - 25.9 ps
    * - skew across the engine
      - 120 ps
+     - 56.5 ps
    * - port registers from the mean arrival
      - 5% of the period (48 ps)
+     -
 
-Inside a tile the tree is built with a skew bound. Its latency behind the clock pin, which the tile's timing view gives, must be matched by the band trunks, so that the tiles' flops arrive with the spine's registers.
+The figures are those of the run record Clock margins. The latest flop is now a spine register (the spine's registers span 482 to 535 ps, the tiles' 478 to 524 ps), so a further cut in the tiles' latency alone no longer lowers the insertion.
 
 Power
 -----

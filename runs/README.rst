@@ -123,6 +123,24 @@ One row a run that decided something. WNS, TNS and hold are at SS from the flow'
      - 0
      - 0
      - 8,728 (spine)
+   * - Clock margins
+     - tile
+     - final results
+     - +10.9
+     - 0
+     - +9.5 at FF
+     -
+     -
+     -
+   * - Clock margins
+     - top, and the engine flat
+     - final results; flat insertion 534.8 ps (571.9 ps late)
+     - +24.7
+     - 0
+     - +10.2 at FF
+     -
+     -
+     -
    * - Top final-netlist proof
      - top
      - final netlist against its RTL: equivalent
