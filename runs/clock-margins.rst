@@ -3,7 +3,7 @@ Clock margins
 
 The slowest tile flop's clock arrived 647.0 ps after the clock pin with the late derate (602.9 ps without), 3 ps inside the 650 ps limit, and the spine held 4,577 hold buffers. We aimed for at least 30 ps in hand (620 ps derated) with both skew limits kept, and for fewer hold buffers through the tree rather than through hold margins.
 
-Both levels were rebuilt at four threads from the scripts before and after the change (RTL of commit b0f27e0), each through detailed routing, the routed ECO and the final results, and the engine was then measured flat with ``make flat-clock``. The rebuild before the change gave exactly the figures of the whole runs, so the "before" column below is that rebuild.
+Both levels were rebuilt at four threads from the scripts before and after the change (RTL of commit b0f27e0), each through detailed routing, the routed ECO and the final results, and the engine was then measured flat with ``make flat-clock``. The rebuild before the change gave the flat clock figures of record Flat timing of the engine (second run) and the same 4,577 hold buffers, and the "before" figures below are that rebuild's.
 
 Insertion
 ---------
