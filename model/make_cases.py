@@ -498,24 +498,31 @@ def under_pedestal(pedestal, clearance, count):
     return leaves
 
 
-def pedestal_case(name, rng, arm, nodes, gap):
+def pedestal_case(name, rng, arm, nodes, gap, still=False):
     """A free edge whose one test walks every inner node, and an edge that hits with every test.
 
     The free edge is short, so that its depth-0 test is free and walks the
     whole tree once. The colliding edge is long enough that the pedestal
     sphere reaches the boxes with every margin down to depth 8, so every
     test hits after a short walk and none walks the whole tree.
+
+    A still free edge, from a vertex to itself, walks the whole tree with
+    every test from one pose, so the case then also gives the reads and tests
+    of that walk for the bench's count check.
     """
     builder = CaseBuilder(name, arm, nodes)
     chosen = []
     while len(chosen) < 1:
         start_pose = free_poses(builder, rng, 1)[0]
-        end_pose = nearby_pose(rng, start_pose, 0.01)
+        end_pose = start_pose if still else nearby_pose(rng, start_pose, 0.01)
         if not builder.pose_free(end_pose):
             continue
         result, stats = builder.judge(start_pose, end_pose)
         if not result and len(stats) == 1:
             chosen.append((start_pose, end_pose, result, stats))
+    if still:
+        centres = model.sphere_centres(arm.geometry, chosen[0][0])
+        builder.walk = builder.engine.tree.walk_counts(centres, [r + model.GUARD for r in arm.radius])
     while len(chosen) < 2:
         start_pose = free_poses(builder, rng, 1)[0]
         end_pose = [(start_pose[j] + angle(math.radians(rng.uniform(90, 150)) * rng.choice((1, -1)))) & 0xFFFF
@@ -579,8 +586,9 @@ def store_fill_tree(boxes, level=0):
 
 
 def case_store_fill():
+    # the arm of full_tree, so that the bench loads this tree without a second commit
+    arm = make_arm(random.Random(404), pedestal=1)
     rng = random.Random(414)
-    arm = make_arm(rng, pedestal=1)
     pedestal = [tuple(arm.base[i] + arm.offset[0][i] for i in range(3))] * 2
     gap = 16 * MM
 
@@ -590,7 +598,7 @@ def case_store_fill():
     root = store_fill_tree(iter(boxes))
     root.loosen(pedestal)
     number_tree(root)
-    return pedestal_case("store_fill", rng, arm, node_words(root), gap)
+    return pedestal_case("store_fill", rng, arm, node_words(root), gap, still=True)
 
 
 def case_bank_conflict():

@@ -66,7 +66,7 @@ package ec_bench_pkg;
   // In the workload we keep 16 edges queued behind the 8 active ones, which
   // keeps the scheduler full without filling the queue.
   localparam int WORKLOAD_OUTSTANDING = 24;
-  localparam int WORKLOAD_WINDOW = 5000;
+  localparam int WORKLOAD_WINDOW = 3000;
   localparam int REFILL_LEVEL = 96;
   localparam real STATUS_LAG_NS = 40.0;
 
@@ -818,7 +818,7 @@ package ec_bench_pkg;
       if (reads == 0 || longint'(reads) != walks * scene.walk_reads || longint'(tests) != walks * scene.walk_tests)
         fail($sformatf("%0d tests and %0d bank reads %s, expected %0d and %0d for each walk", tests, reads, when,
                        scene.walk_tests, scene.walk_reads));
-      $display("walks %s: %0d, with %0d tests and %0d bank reads", when, walks, tests, reads);
+      $display("walks %s: %0d, with %0d tests and %0d bank reads (cycle %0d)", when, walks, tests, reads, cycle);
     endtask
 
     // traffic
@@ -870,8 +870,8 @@ package ec_bench_pkg;
         fail($sformatf("TEST_COUNT %0d exceeds 16 tests for each of %0d bank reads %s", tests, reads, when));
       if (edges_since_reset > 0 && tests == 0)
         fail($sformatf("TEST_COUNT is 0 %s", when));
-      $display("counters %s: %0d edges, %0d verdicts, %0d collisions, %0d tests, %0d bank reads",
-               when, edges_since_reset, verdicts_since_reset, collisions_since_reset, tests, reads);
+      $display("counters %s: %0d edges, %0d verdicts, %0d collisions, %0d tests, %0d bank reads (cycle %0d)",
+               when, edges_since_reset, verdicts_since_reset, collisions_since_reset, tests, reads, cycle);
     endtask
 
     task expect_zero_counters(input string when);
@@ -1004,12 +1004,20 @@ package ec_bench_pkg;
     endtask
 
     // Review finding S1: the full tree of fanout 2, then a tree that fills
-    // the walk's store past its take limit (see the generator)
+    // the walk's store past its take limit (see the generator). Both share
+    // one arm. The still edge of store_fill walks that tree with every test,
+    // and its reads and tests are counted before the colliding edge runs.
     task test_full_tree();
       run_case("full_tree", 20, 80);
-      setup_case("store_fill");
-      queue_all_edges();
+      setup_count_case("store_fill");
+      queue_case_edges(1, 1);
       stream(20, 80);
+      wait_for_verdicts("store_fill still edge");
+      set_hold(1'b1);
+      wait_status_bit(IDLE, 1'b1, "IDLE");
+      check_walk_counts("on the store_fill tree");
+      set_hold(1'b0);
+      queue_case_edges(0, 1);
       wait_for_verdicts("store_fill");
       check_counters("after store_fill");
     endtask
