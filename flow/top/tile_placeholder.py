@@ -30,7 +30,7 @@ def read_parameters(package_text):
 
 
 def read_ports(module_text, params):
-    body = module_text.split("(", 1)[1].split(");", 1)[0]
+    body = re.sub(r"/\*.*?\*/", "", module_text, flags=re.S).split("(", 1)[1].split(");", 1)[0]
     ports = []
     for line in body.splitlines():
         line = line.split("//")[0].strip().rstrip(",")
