@@ -12,6 +12,99 @@ set ::clock_tree_built 1
 read_sdc constraints/edgecheck.func.sdc
 set_propagated_clock [all_clocks]
 
+# Slew on extracted wires
+# repair_design here would also buffer every net into or over a tile against crosstalk, which no limit asks for, so
+# each net over the slew limit is mended on its own. First its driver is swapped for a stronger cell of the same
+# function, up to four times its drive; a scan flop may so become SDFHx4, which the dont_use list keeps from the
+# general repairs only. A net that is still over the limit then gets a BUFx4 halfway between its driver and the
+# load. The nets are short single loads in the crowded spine between the tree banks and the crossbar. The fix aims
+# at 300 ps, 20 ps under the cells' limit of 320 ps, since sign-off's extraction reads slews a few ps apart from
+# the router's.
+set slew_limit_ps 320
+set slew_target_ps 300
+proc drive_of {master} {
+  if {![regexp {x([0-9]+)(p([0-9]+))?f?_ASAP7} $master -> whole - fraction]} { return 0 }
+  expr {$whole + ($fraction eq "" ? 0 : "0.$fraction")}
+}
+
+proc stronger_cell {master} {
+  if {![regexp {^(.+x)[0-9p]+f?(_ASAP7_75t_[A-Z]+)$} $master -> stem suffix]} { return "" }
+  set drive [drive_of $master]
+  set best ""
+  set best_drive $drive
+  foreach cell [get_lib_cells -quiet */${stem}*${suffix}] {
+    set name [get_name $cell]
+    if {![regexp "^[string map {+ \\+} $stem]\[0-9p\]+f?$suffix\$" $name]} continue
+    set candidate [drive_of $name]
+    if {$candidate > $best_drive && $candidate <= 4 * $drive} {
+      set best $name
+      set best_drive $candidate
+    }
+  }
+  return $best
+}
+
+# Load pins over the slew limit, from the checker's own list
+proc slew_violators {} {
+  with_output_to_variable report { report_check_types -max_slew -violators }
+  set pins {}
+  foreach line [split $report "\n"] {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} { lappend pins $name }
+  }
+  return $pins
+}
+
+proc net_driver {pin} {
+  foreach driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"] {
+    set cell [get_cells -of_objects $driver]
+    if {[get_property $cell is_macro] || [get_property $cell is_hierarchical]} { return "" }
+    return $cell
+  }
+  return ""
+}
+
+proc instance_centre {name} {
+  set box [[[ord::get_db_block] findInst $name] getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  list [expr {[$box xMin] + [$box xMax]}] [expr {[$box yMin] + [$box yMax]}] $dbu
+}
+
+set_max_transition $slew_target_ps [current_design]
+set violators [slew_violators]
+set drivers {}
+foreach pin $violators {
+  set cell [net_driver $pin]
+  if {$cell ne ""} { dict set drivers [get_full_name $cell] $cell }
+}
+set resized 0
+dict for {name cell} $drivers {
+  set master [get_property $cell ref_name]
+  set stronger [stronger_cell $master]
+  if {$stronger ne "" && [replace_cell $cell $stronger]} {
+    puts "eco: $name $master made $stronger"
+    incr resized
+  }
+}
+puts "eco: [llength $violators] pins over $slew_target_ps ps, [dict size $drivers] drivers, $resized made stronger"
+
+set buffered 0
+foreach pin [slew_violators] {
+  set cell [net_driver $pin]
+  if {$cell eq ""} continue
+  lassign [instance_centre [get_full_name $cell]] dx dy dbu
+  lassign [instance_centre [get_full_name [get_cells -of_objects [get_pins $pin]]]] lx ly
+  set x [expr {($dx + $lx) / 4.0 / $dbu}]
+  set y [expr {($dy + $ly) / 4.0 / $dbu}]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $pin] -location [list $x $y] \
+    -buffer_name eco_slew -net_name eco_slew
+  puts "eco: $pin buffered at [format {%.2f %.2f} $x $y]"
+  incr buffered
+}
+puts "eco: $buffered pins still over $slew_target_ps ps given a buffer"
+set left [llength [slew_violators]]
+puts "eco: $left pins over $slew_target_ps ps before routing"
+set_max_transition $slew_limit_ps [current_design]
+
 global_route -start_incremental
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin 5
