@@ -168,3 +168,21 @@ One row a run that decided something. WNS, TNS and hold are at SS from the flow'
      - 970 at global route, all on edges with free tracks
      - 0
      - spine cells 9,395
+   * - Top slew ECO
+     - top
+     - GDS; sign-off slack and electrical
+     - +2.7 (sign-off +13.5)
+     - 0
+     - +10.2 at FF (sign-off +10.1)
+     -
+     - 0
+     -
+   * - Workload cycles
+     - eight tiles, RTL simulation
+     - bench workload: 40.4 to 43.2% of cycles with every test unit busy before the walk change, 97.0 to 97.5% after; 23,322 tests and 7,758 bank reads per 1,000 cycles
+     -
+     -
+     -
+     -
+     -
+     -
