@@ -84,16 +84,23 @@ ci:
 		own-checks-netlist power-sources-check-fault ir-maps-selftest flat-selftest
 
 # Whole sign-off: both levels rebuilt to GDS, each level's whole run in every mode at every corner (the tile's first,
-# since the top reads its verdict), then the project's own scripts on the final results.
+# since the top reads its verdict), then the final-netlist proofs and the project's own scripts on the final results.
+# A miss does not stop the later steps, so that one call reports every miss; the call fails at the end if any.
+SIGNOFF_MISSES := $(BUILD)/signoff_misses.txt
+
 signoff:
-	$(MAKE) tile tile-final-equivalence
-	$(SIGNOFF) run signoff/edgecheck_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RUN_FLAGS)
-	$(MAKE) top top-final-equivalence
-	$(SIGNOFF) run signoff/edgecheck.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RUN_FLAGS)
-	$(MAKE) own-checks own-checks-netlist flat-timing flat-clock ir-maps flat-ir flat-ir-selftest
+	@mkdir -p $(BUILD) && rm -f $(SIGNOFF_MISSES)
+	$(MAKE) tile
+	$(SIGNOFF) run signoff/edgecheck_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RUN_FLAGS) || echo "tile sign-off" >> $(SIGNOFF_MISSES)
+	$(MAKE) top
+	$(SIGNOFF) run signoff/edgecheck.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RUN_FLAGS) || echo "top sign-off" >> $(SIGNOFF_MISSES)
+	$(MAKE) -k tile-final-equivalence top-final-equivalence own-checks own-checks-netlist flat-timing flat-clock ir-maps \
+		flat-ir flat-ir-selftest || echo "proofs and own scripts (see above)" >> $(SIGNOFF_MISSES)
+	@if [ -s $(SIGNOFF_MISSES) ]; then echo "make signoff: missed:"; cat $(SIGNOFF_MISSES); exit 1; fi
 
 # Release: the whole sign-off with the release bars, recorded in runs/signoff.csv, and then the hand-off views and
-# their timing on the same layouts
+# their timing on the same layouts, which are made even after a miss
 release:
-	$(MAKE) signoff SIGNOFF_RUN_FLAGS="--release --record"
+	$(MAKE) signoff SIGNOFF_RUN_FLAGS="--release --record" || true
 	$(MAKE) handoff-timing handoff-view-check handoff-gds-check
+	@if [ -s $(SIGNOFF_MISSES) ]; then echo "make release: missed:"; cat $(SIGNOFF_MISSES); exit 1; fi
