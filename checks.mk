@@ -88,19 +88,27 @@ ci:
 # A miss does not stop the later steps, so that one call reports every miss; the call fails at the end if any.
 SIGNOFF_MISSES := $(BUILD)/signoff_misses.txt
 
+# A release compares its figures with runs/signoff.csv, which sign-off writes only in a run of its own, so with
+# SIGNOFF_RECORD set each level's figures are first recorded by the checks that give them.
+SIGNOFF_RECORD_CHECKS := bench,size,placement,routing,power,slack,constrained,exceptions
+signoff_record = $(SIGNOFF) run signoff/$(1).toml --only $(SIGNOFF_RECORD_CHECKS) -j $(SIGNOFF_JOBS) --record \
+	--out $(SIGNOFF_DIR)/record_$(1) || echo "$(1) record" >> $(SIGNOFF_MISSES)
+
 signoff:
 	@mkdir -p $(BUILD) && rm -f $(SIGNOFF_MISSES)
 	$(MAKE) tile
+	$(if $(SIGNOFF_RECORD),$(call signoff_record,edgecheck_tile))
 	$(SIGNOFF) run signoff/edgecheck_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RUN_FLAGS) || echo "tile sign-off" >> $(SIGNOFF_MISSES)
 	$(MAKE) top
+	$(if $(SIGNOFF_RECORD),$(call signoff_record,edgecheck))
 	$(SIGNOFF) run signoff/edgecheck.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RUN_FLAGS) || echo "top sign-off" >> $(SIGNOFF_MISSES)
 	$(MAKE) -k tile-final-equivalence top-final-equivalence own-checks own-checks-netlist flat-timing flat-clock ir-maps \
 		flat-ir flat-ir-selftest || echo "proofs and own scripts (see above)" >> $(SIGNOFF_MISSES)
 	@if [ -s $(SIGNOFF_MISSES) ]; then echo "make signoff: missed:"; cat $(SIGNOFF_MISSES); exit 1; fi
 
-# Release: the whole sign-off with the release bars, recorded in runs/signoff.csv, and then the hand-off views and
-# their timing on the same layouts, which are made even after a miss
+# Release: each level's figures recorded in runs/signoff.csv, the whole sign-off with the release bars, and then the
+# hand-off views and their timing on the same layouts, which are made even after a miss
 release:
-	$(MAKE) signoff SIGNOFF_RUN_FLAGS="--release --record" || true
+	$(MAKE) signoff SIGNOFF_RECORD=1 SIGNOFF_RUN_FLAGS=--release || true
 	$(MAKE) handoff-timing handoff-view-check handoff-gds-check
 	@if [ -s $(SIGNOFF_MISSES) ]; then echo "make release: missed:"; cat $(SIGNOFF_MISSES); exit 1; fi
