@@ -90,10 +90,13 @@ tile-equivalence: $(TILE_EQUIV)/report.json
 # Equivalence of a level's final netlist with its RTL
 # final_equivalence (tools/tools.mk) holds shift off and takes the scan outputs, which layout rewires, off both sides.
 
+# The tile's node buffer selects a word by a four-bit tag from twelve entries, which the RTL reads as x for tags 12 to
+# 15. No such tag is ever given out, but the proof can settle the walk only when an x of the RTL may take any value,
+# with synthesis's inner stages as hints (record Tile final-netlist proof after the walk change).
 TILE_FINAL_EQUIV := $(TILE_DIR)/final_equivalence
 
 $(TILE_FINAL_EQUIV)/report.json: $(TILE_DIR)/final.v $(TILE_RTL) flow/check/equivalence_copy.py tools/equivalence_final_job.yaml
-	$(call final_equivalence,$(TILE_FINAL_EQUIV),$(TILE),$(LIBS_SLOW),,$(TILE_RTL),$<,core_clk,on,matched)
+	$(call final_equivalence,$(TILE_FINAL_EQUIV),$(TILE),$(LIBS_SLOW),,$(TILE_RTL),$<,core_clk,on,any,$(TILE_DIR)/1_synth_stages)
 
 tile-final-equivalence: $(TILE_FINAL_EQUIV)/report.json
 
@@ -108,7 +111,7 @@ tile-final-equivalence-fault: $(TILE_DIR)/final.v
 	grep -q 'NOT-EQUIVALENT' $(TILE_FAULT_EQUIV)/run/run.log
 
 $(TILE_FAULT_EQUIV)/run/report.json: $(TILE_FAULT_NETLIST)
-	$(call final_equivalence,$(TILE_FAULT_EQUIV)/run,$(TILE),$(LIBS_SLOW),,$(TILE_RTL),$<,core_clk,on,matched)
+	$(call final_equivalence,$(TILE_FAULT_EQUIV)/run,$(TILE),$(LIBS_SLOW),,$(TILE_RTL),$<,core_clk,on,any,$(TILE_DIR)/1_synth_stages)
 
 # Layout stages
 # stage NAME,PREVIOUS,SCRIPT

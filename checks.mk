@@ -75,11 +75,11 @@ flow-gate-selftest:
 test: model-test bench-tile bench-top own-checks
 
 # Continuous integration: the tests, both flows at full size as far as they go, and their checks
-# The top is a second make, so that it reads the tile's own views, which the first one writes. The tile's final-netlist
-# proof ends with no answer since the walk change, so it stays with make signoff, where it counts as a miss.
+# The top is a second make, so that it reads the tile's own views, which the first one writes.
 ci:
 	$(MAKE) test
-	$(MAKE) tile tile-check-fault flow-gate-tile flow-gate-selftest early-tile gate-tile
+	$(MAKE) tile tile-check-fault flow-gate-tile flow-gate-selftest early-tile gate-tile tile-final-equivalence \
+		tile-final-equivalence-fault
 	$(MAKE) top top-check-fault flow-gate-top early-top gate-top top-final-equivalence top-final-equivalence-fault \
 		own-checks-netlist power-sources-check-fault ir-maps-selftest flat-selftest
 
