@@ -3,14 +3,16 @@ Integration
 
 The engine (``edgecheck``) goes into the processor as one hard block. Inside it, eight ``edgecheck_tile`` instances stand in two rows of four and face a spine that holds the scheduler, the edge queue, the vertex table, the tree banks and their crossbar, the load port, the APB registers, the memory BIST and all 14 SRAMs. Graph search sends edges and takes verdicts on the west edge, the DMA writes trees and vertices on the north edge, and software reaches the registers over APB. The engine runs on two asynchronous clocks, core_clk at 0.952 ns and pclk at 10 ns.
 
-``make top`` builds the block's hand-off views under ``build/edgecheck/views``: the LEF abstract, the GDS, a Liberty view for each corner (SS, TT and FF), the netlist, the SPEF and the SDC of both modes. Ports, registers and word formats are in the interface document. The specification derives the sizes, budgets and shares that this document uses.
+``make top`` builds the block's hand-off views under ``build/edgecheck/views``: the LEF abstract, the GDS, a Liberty view for each corner (SS, TT and FF), the netlist, the SPEF and the SDC of both modes. ``make handoff`` gathers both levels under ``build/handoff`` with a SPEF for each corner from sign-off's extraction, constraints that read without the project's helpers, and a manifest with each file's SHA-256. Ports, registers and word formats are in the interface document. The specification derives the sizes, budgets and shares that this document uses.
 
-The engine is not signed off. Both levels have had whole sign-off runs, and the top's run is open on its throughput alone (Open items). Measured figures come from those runs and the layouts they judged (record Whole sign-off at both levels, RTL of commit b0f27e0, layout flow of commit f0f4343) unless a table names another record. Figures that rest on the SRAMs' abstract views, their typical-only Liberty or their assumed power are marked as estimates.
+The RTL is that of commit 88f08b8. A tile's walk now goes depth first once its stored items and reads in flight reach the take limit, with a 64-entry item store, eight request credits and twelve tags (specification, section Tree walk). In the bench's workload run the engine makes about 23,300 sphere-box tests and 7,760 tree-bank reads per 1,000 cycles, against goals of 22,500 and 7,500 (record Workload cycles), and the release runs' bench read 23,551 and 7,839 in its measured window (record Release 1.0 sign-off). The three selects that could read past the end of their vector now pick existing words only, so the top's final-netlist proof no longer lets an x of the RTL take any value. On those terms the release's proof found the top's final netlist equivalent to its RTL.
+
+Measured figures come from the release sign-off runs of both levels and the layouts they judged (record Release 1.0 sign-off, commit 76d6b59) unless a table names another record. Both levels' release sign-off runs read SIGNOFF PASS. Of the project's own checks that follow them, only the tile's final-netlist proof missed (Open items). Figures that rest on the SRAMs' abstract views, their typical-only Liberty or their assumed power are marked as estimates.
 
 Outline and pins
 ----------------
 
-The block's origin is its south-west corner. The tile rows sit against the core's south and north edges, the south row mirrored, and the spine fills the band between them with its 14 macros in one row.
+The block's origin is its south-west corner. The tile rows sit against the core's south and north edges, the south row mirrored, and the spine fills the band between them with its 14 macros in one row. The crossbar column stands in the middle of that row, with tree banks 0 to 3 to its west and 4 to 7 to its east, each facing it (record Spine floorplan from the node buses).
 
 .. list-table::
    :header-rows: 1
@@ -19,14 +21,14 @@ The block's origin is its south-west corner. The tile rows sit against the core'
      - value
      - source
    * - die
-     - 466.56 x 358.29 um (167,164 um2)
-     - LEF abstract of the whole runs
+     - 459.756 x 334.8 um (153,926 um2)
+     - LEF abstract, record Release 1.0 sign-off
    * - spine height
-     - 140.13 um
-     - top floorplan check of the whole runs
+     - 119.88 um
+     - top floorplan check, record Release 1.0 sign-off
    * - tile
-     - 108.00 x 108.00 um
-     - tile LEF abstract of the whole runs
+     - 106.38 x 106.38 um (11,317 um2)
+     - tile LEF abstract, record Release 1.0 sign-off
 
 The abstract obstructs every layer from M1 to M9 over the whole outline, so the processor routes nothing across the block. Inside the block, M8 and M9 carry power alone.
 
@@ -68,16 +70,16 @@ The abstract obstructs every layer from M1 to M9 over the whole outline, so the 
    * - ``VDD``, ``VSS``
      - top face, straps over the whole block
      - M9
-     - 46 and 47 straps
+     - 46 straps each
 
-Apart from core_clk, the west pins run along the spine's edge from south to north in the order of the table, starting 3 um above the spine's south side. They are spaced evenly to fill that edge (0.528 um now) with a gap of four pitches between groups, so the pitch follows the spine height. The load pins lie on M7, the only signal layer that crosses the north tiles, at a pitch of 0.256 um.
+Apart from core_clk, the west pins run along the spine's edge from south to north in the order of the table, starting 3 um above the spine's south side. They are spaced evenly to fill that edge with a gap of four pitches between groups, so the pitch follows the spine height. With the 119.88 um spine, 220 pins and 20 gap pitches share 113.88 um, which gives 0.4745 um, rounded down to nine M4 tracks: the pitch is 0.432 um, and the pins run from 110.46 um to 211.98 um above the origin. The load pins lie on M7, the only signal layer that crosses the north tiles, at a pitch of 0.256 um.
 
 The full pin list with coordinates is in the LEF abstract. The top's layout flow writes it at its last stage (``flow/top/final.tcl``) to ``build/edgecheck/edgecheck.lef`` and copies it into the views. ``flow/top/pins.tcl`` places the pins.
 
 Clocks
 ------
 
-core_clk enters at the south-west corner, which the specification puts next to the package's clock bump. A repeated trunk runs north along the west edge to the spine and east along its centre line to a root midway between the outer tile pins. From the root, band trunks of equal depth reach the eight tile pins, and one register tree carries every spine register, clock gate, lockup latch and SRAM clock pin. Three slower buffers ahead of that tree bring the spine's registers level with the tiles' flops, which sit behind the tiles' own trees. pclk enters on the west edge beside the resets and has a small tree of its own for the APB register file.
+core_clk enters at the south-west corner, which the specification puts next to the package's clock bump. A trunk with a buffer about every 90 um runs north along the west edge to the spine and east along its centre line to a root midway between the outer tile pins. From the root, band trunks of equal depth reach the eight tile pins, and one register tree carries every spine register, clock gate, lockup latch and SRAM clock pin. Each tile's own tree builds the branches behind its clock gates first and then balances the gates by the delay behind each. Three slower buffers ahead of the spine's register tree bring its registers level with the tiles' flops (record Clock margins). pclk enters on the west edge beside the resets and has a small tree of its own for the APB register file.
 
 Every port budget counts from the mean clock arrival at the engine's registers, so the clock's insertion delay inside the engine cancels. The processor must therefore deliver each clock to the neighbours' registers at the engine's mean arrival, not at the engine's pin. The Liberty views give the clock tree path behind ``core_clk`` and ``pclk`` (minimum and maximum) for the processor's tree to balance against.
 
@@ -89,29 +91,29 @@ Every port budget counts from the mean clock arrival at the engine's registers, 
      - limit
      - source
    * - core_clk mean arrival at the spine's registers
-     - 555.1 ps at SS, 418.9 ps at TT, 342.3 ps at FF
+     - 527.0 ps at SS, 397.9 ps at TT, 325.5 ps at FF
      -
-     - record Whole sign-off at both levels
+     - record Release 1.0 sign-off
    * - largest offset of a core_clk port register from that mean, SS
-     - 14.1 ps
+     - 15.3 ps
      - 47.6 ps (5% of the period)
-     - record Whole sign-off at both levels
+     - record Release 1.0 sign-off
    * - pclk mean arrival, SS
-     - 127.6 ps
+     - 114.7 ps
      -
-     - record Whole sign-off at both levels
+     - record Release 1.0 sign-off
    * - core_clk skew across the engine (spine and tiles timed flat), SS
-     - 64.6 ps
+     - 48.8 ps
      - 120 ps
-     - record Flat timing of the engine (second run)
+     - record Release 1.0 sign-off
    * - core_clk skew within a tile, SS
-     - 26.9 ps
+     - 22.8 ps
      - 60 ps
-     - record Flat timing of the engine (second run)
+     - record Release 1.0 sign-off
    * - largest insertion delay, clock pin to any flop, SS
-     - 602.9 ps, 647.0 ps with the late derate
+     - 555.5 ps, 595.2 ps with the late derate
      - 650 ps
-     - record Flat timing of the engine (second run)
+     - record Release 1.0 sign-off
 
 Port budgets
 ------------
@@ -154,7 +156,9 @@ Each budget is the share of the period that the processor uses outside the engin
      - held at 0
      - held at 1
 
-The whole run met every budget in both modes at SS, TT and FF. Over all paths the worst setup slack was +32.2 ps (mission, SS) and the worst hold slack +9.5 ps (mission, FF), and shift had +0.68 ns of setup at SS (record Whole sign-off at both levels). Paths that touch an SRAM are estimates, because the SRAMs have a typical view only, derated by 10% each way for the corners.
+The release run met every budget in both modes at SS, TT and FF. Over all paths the worst setup slack was +13.5 ps (mission, SS) and the worst hold slack +10.1 ps (mission, FF), and shift had +0.70 ns of setup at SS (record Release 1.0 sign-off). Timed flat, with every tile linked from its own netlist, the engine has +2.6 ps of setup at SS and +0.2 ps of hold at FF in mission mode, and no failing path in either mode at any corner (record Release 1.0 sign-off). Paths that touch an SRAM are estimates, because the SRAMs have a typical view only, derated by 10% each way for the corners.
+
+Every pin of the block is within the cells' slew limit of 0.32 ns. The top's routed ECO mends each net over it at its driver, with a stronger cell of the same function and, where that is not enough, a buffer halfway to the load (record Top slew ECO). In the release run the worst pin reads 0.302 ns at SS and 0.294 ns at FF (record Release 1.0 sign-off).
 
 Paths between core_clk and pclk stay inside the engine. Each ends on a two-flop synchroniser or on a word held under a synchronised request, so the processor needs no phase or frequency relation between the two clocks.
 
@@ -204,7 +208,7 @@ Supply
 
 The block has one supply pair, VDD and VSS, at 0.7 V nominal. Its pins are the M9 straps, 1.6 um wide and running the full height of the block, every 10 um for each net with the two nets 5 um apart. Below them the top's grid has M8 straps at the same pitch, M7 straps between the signal tracks, over the tiles as well, M5 and M6 straps in the spine and channels, and M1 and M2 rails. A tile's own grid ends in M6 pins, which the M7 straps take from above.
 
-The drop analysis assumes flip-chip bumps over the whole outline at a 50 um pitch, at (25 + 50i, 25 + 50j) um from the block's origin. A bump carries VDD where i + j is even and VSS where it is odd. Each bump is a 20 um square landing on M9 and feeds the grid where its own net's M9 straps cross the landing, two straps a bump and four points along each. The present outline holds 63 bumps (32 VDD and 31 VSS) with 256 VDD and 248 VSS feed points. ``flow/power/bumps.py`` writes the feed list from the top's power grid (``make top-bumps``) into ``flow/power/edgecheck_sources.toml``, and every top build compares the committed list with a fresh one. If the processor's bumps do not land there, the drop figures below do not hold.
+The drop analysis assumes flip-chip bumps over the whole outline at a 50 um pitch, at (25 + 50i, 25 + 50j) um from the block's origin. A bump carries VDD where i + j is even and VSS where it is odd. Each bump is a 20 um square landing on M9 and feeds the grid where its own net's M9 straps cross the landing, two straps a bump and four points along each. The present outline holds 54 bumps (27 VDD and 27 VSS) with 216 feed points on each net. ``flow/power/bumps.py`` writes the feed list from the top's power grid (``make top-bumps``) into ``flow/power/edgecheck_sources.toml``, and every top build compares the committed list with a fresh one. If the processor's bumps do not land there, the drop figures below do not hold.
 
 The specification holds every cell of the engine to 3% of the supply on each rail at 1.25 times the power virus, which is the bench's workload run. Its power section splits that limit between the engine's two levels, because their drops add: 2.2% for the top (bumps to tile pins and spine cells) and 0.8% for a tile (its pins to its cells). The engine's own share is therefore the whole 3%. The analysis takes the bumps as ideal sources, so the plan leaves no share for the package or the processor's grid.
 
@@ -215,13 +219,19 @@ The specification holds every cell of the engine to 3% of the supply on each rai
      - value
      - source
    * - static drop at 1.25 times the virus, every cell of the engine solved flat
-     - 1.973% (VDD), 1.790% (VSS)
-     - record Flat drop of the engine, estimate
+     - 2.032% (VDD), 1.729% (VSS); tile cells at most 1.288% (VDD) and 1.000% (VSS)
+     - record Release 1.0 sign-off, estimate
+   * - static drop of the top alone at 1.25 times the virus, each tile drawing 8.34 mW at its pins
+     - 1.872% (VDD), 1.843% (VSS), against the top's 2.2%
+     - record Release 1.0 sign-off, estimate
+   * - static drop of the tile alone at 1.25 times the virus, from ideal pins
+     - 0.283% (VDD), 0.294% (VSS), against the tile's 0.8%
+     - record Release 1.0 sign-off, estimate
    * - power under the workload, TT
-     - 146.8 mW
-     - record Whole sign-off at both levels, estimate
+     - 167.5 mW, of which 148.7 mW in the eight tiles and the 14 SRAMs
+     - record Release 1.0 sign-off, estimate
 
-They are estimates because the SRAMs draw the specification's assumed power on top of their Liberty view (3 mW for a 256x128 macro and 2 mW for a 256x64, read every cycle), and each tile draws what the tile's own bench drew. The flat solve leaves 1.03 points (VDD) and 1.21 points (VSS) of the 3% unused, which is headroom and not an allocation.
+They are estimates because the SRAMs draw the specification's assumed power on top of their Liberty view (3 mW for a 256x128 macro and 2 mW for a 256x64, read every cycle). In the top's own drop analysis each tile draws 8.34 mW at its power pins, the tile's power in the workload's 3,000-cycle window (record Release 1.0 sign-off). The flat solve loads each tile copy's cells one by one with the tile run's power, scaled by that copy's own test count in the same window of the top's workload, so each copy draws its share of the engine's work. The flat solve leaves 0.97 points (VDD) and 1.27 points (VSS) of the 3% unused, which is headroom and not an allocation.
 
 Resets
 ------
@@ -309,26 +319,26 @@ The top has 17 chains. Chain 2t + k (t = 0 to 7, k = 0 or 1) runs from ``scan_in
      - length
    * - 2t, t = 0 to 7
      - core_clk
-     - 5,918
-     - 578
-     - 6,496
+     - 5,647
+     - 613
+     - 6,260
    * - 2t + 1, t = 0 to 7 except chain 7
      - core_clk
-     - 5,917
-     - 578
-     - 6,495
+     - 5,646
+     - 613
+     - 6,259
    * - 7
      - core_clk
-     - 5,917
-     - 568
-     - 6,485
+     - 5,646
+     - 603
+     - 6,249
    * - 16
      - pclk
      -
      - 1,966
      - 1,966
 
-The lengths are those of the whole runs' layouts, with 127 lockup latches over the 16 core_clk chains. The layout flows write each level's part on its final netlist, ``build/edgecheck/reports/scan_lengths.txt`` for the spine and ``build/edgecheck_tile/reports/scan_lengths.txt`` for the tile's two chains. The scan shift check shifted every chain of the final netlists with exactly these lengths (record Whole sign-off at both levels). No capture mode is timed, and no test patterns have been generated.
+The lengths are those of the release layouts (record Release 1.0 sign-off), with 159 lockup latches over the 16 core_clk chains, which add no shift cycle. The layout flows write each level's part on its final netlist, ``build/edgecheck/reports/scan_lengths.txt`` for the spine and ``build/edgecheck_tile/reports/scan_lengths.txt`` for the tile's two chains. The scan shift check shifted every chain of the release's final netlists with exactly these lengths, the odd core_clk chains inverting. No capture mode is timed, and no test patterns have been generated.
 
 Memory BIST
 -----------
@@ -371,7 +381,7 @@ One controller tests all 14 macros at once with March C- over every row, started
      - 0x0
      - admission starts again, and the edge source may resume
 
-The march takes 2,570 core_clk cycles from the accepted start to MBIST_DONE, about 2.45 us. The project's memory BIST check on the final netlists had read MBIST_DONE and the result 2,510 ns after its start write completed. While the test runs, MBIST_BUSY (bit 5) is set and neither the edge port nor the load port is ready. The test leaves every row of every macro at 0, which is why step 7 reloads them.
+The march takes 2,570 core_clk cycles from the accepted start to MBIST_DONE, about 2.45 us. The project's memory BIST check on the release's final netlists read MBIST_DONE and the result 2,510 ns after its start write completed. While the test runs, MBIST_BUSY (bit 5) is set and neither the edge port nor the load port is ready. The test leaves every row of every macro at 0, which is why step 7 reloads them.
 
 .. list-table::
    :header-rows: 1
@@ -392,11 +402,12 @@ The march takes 2,570 core_clk cycles from the accepted start to MBIST_DONE, abo
 Open items
 ----------
 
-- The top's run is open on its throughput. In the workload run the engine makes 10,152 sphere-box tests and 3,388 tree bank reads per 1,000 cycles (record Whole sign-off at both levels), against locked goals of 22,500 and 7,500.
+- The SRAMs are the kit's placeholder macros, with an abstract LEF, a typical-only Liberty view and no layout. Their paths are timed on that view with a 10% derate each way, the power and drop figures take their assumed power, the block's GDS leaves them empty, and design-rule and layout checks take them as boxes with pins. Every figure that rests on them is an estimate. The real macros need new views, a new layout run and a new drop solve.
 - The plan gives the whole 3% drop limit to the engine and none to the package or the processor's grid. The processor team must either set a limit for those above the engine's 3% or agree a share of the engine's unused headroom (Supply).
-- The SRAMs are the kit's placeholder macros, with an abstract LEF, a typical-only Liberty view and no layout. Their paths are timed on that view with a 10% derate each way, the power and drop figures take their assumed power, the block's GDS leaves them empty, and design-rule and layout checks take them as boxes with pins. The real macros need new views, a new layout run and a new drop solve.
-- The slowest tile flop's clock comes close to the 650 ps insertion limit once the late derate is counted (Clocks).
+- The drop is static only. No dynamic drop was solved and current density was not judged.
 - Flat timing reads one RC extraction for every corner, because the kit has one set of rules, and analyses no crosstalk.
-- The top's design-rule check ran on a sample of 339 of its 1,692 windows. The kit has no layout-versus-schematic deck, so that check traces metal and vias to the cells' pins without extracting devices, and it has no antenna rules.
-- The flat drop takes each level's own workload, so each tile draws what the tile's own bench drew rather than its share of the top's bench.
-- The outline is a maximum. The die-area goal caps the block at the outline above, and a smaller one moves the west pins, changes the bump count and needs a new feed list.
+- Flat timing holds with thin margins: +2.6 ps of setup at SS and +0.2 ps of hold at FF (Port budgets). Any change to the layout of either level must be timed flat again before hand-off.
+- The top's tree puts about 5,080 hold buffers into the spine (record Clock margins), which is high. Most sit on the spine's link registers into the tiles, whose hold time is the tile's own clock latency, on the input ports, whose capture clock carries the 5% derate over the whole insertion, and between the register tree's gated branches. The eight edge-table slot gates each clock 261 registers spread over most of the spine, and the tree pads every other register to match their branches. A copy of such a gate beside each group of its registers is the cure, but a copy made by hand left both levels' final-netlist proofs without an answer, so none was kept.
+- The tile's final-netlist proof ended without an answer in the release run, because the checker found no relation between the registers. Sign-off's own equivalence and RTL checks of the tile pass, and so do the gate-level runs of the bench, but the tile's netlist has no full proof against its RTL.
+- The top's design-rule check ran on a sample of 313 of its 1,564 windows, and it did not judge 278,130 markers in 17 rules that the kit's stock blocks break too. The kit has no layout-versus-schematic deck, so that check traces metal and vias to the cells' pins without extracting devices, and it has no antenna rules.
+- The die-area goal caps the block at 167,164 um2, the outline before the spine came down to 120 um, and the present outline lies 13,238 um2 inside it. Any change of outline moves the west pins, changes the bump count and needs a new feed list.
