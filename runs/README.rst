@@ -186,3 +186,39 @@ One row a run that decided something. WNS, TNS and hold are at SS from the flow'
      -
      -
      -
+   * - Tile final-netlist proof after the walk change
+     - tile
+     - final netlist against its RTL: no answer with every x matched; equivalent with an x free and synthesis's stages as hints
+     -
+     -
+     -
+     -
+     -
+     -
+   * - Release 1.0 sign-off
+     - tile
+     - GDS, whole sign-off with the release bars: PASS
+     - +21.7 (sign-off)
+     - 0
+     - +9.8 at FF (sign-off)
+     - 0
+     - 0
+     - 7,843
+   * - Release 1.0 sign-off
+     - top
+     - GDS, whole sign-off with the release bars: PASS
+     - +13.5 (sign-off)
+     - 0
+     - +10.1 at FF (sign-off)
+     - 0
+     - 0
+     - 9,488 (spine)
+   * - Release 1.0 sign-off
+     - engine, flat
+     - flat timing, clock and drop; hand-off timing: hold -5.7 at FF on six outputs with the hand-off parasitics
+     - +2.6 (+10.8 on the hand-off parasitics)
+     - 0
+     - +0.2 at FF (-5.7 on the hand-off parasitics)
+     -
+     -
+     -
