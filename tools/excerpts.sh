@@ -38,7 +38,8 @@ edgecheck_tile)
     stage 5_scan '^scan chain'
     stage 6_place 'DPL-0009|GPL-1014|GPL-1019|RSZ-00(40|51|59)'
     slack 6_place
-    stage 7_cts 'CTS-09(01|11|12|27|28)|RSZ-00(32|46)'
+    # Each gated branch is a tree of its own, with a line each: the last 16 lines hold the main tree and the repair
+    stage 7_cts 'CTS-09(01|11|12|27|28)|RSZ-00(32|46)' 16
     slack 7_cts
     stage 8_grt 'RSZ-00(32|46)|GRT-0(096|018)|overflow'
     slack 8_grt
