@@ -110,5 +110,5 @@ signoff:
 # hand-off views and their timing on the same layouts, which are made even after a miss
 release:
 	$(MAKE) signoff SIGNOFF_RECORD=1 SIGNOFF_RUN_FLAGS=--release || true
-	$(MAKE) handoff-timing handoff-view-check handoff-gds-check
+	$(MAKE) -k handoff-timing handoff-view-check handoff-gds-check || echo "hand-off (see above)" >> $(SIGNOFF_MISSES)
 	@if [ -s $(SIGNOFF_MISSES) ]; then echo "make release: missed:"; cat $(SIGNOFF_MISSES); exit 1; fi

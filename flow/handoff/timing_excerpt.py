@@ -116,7 +116,14 @@ def main():
     text += code(table(views))
     Path(arguments.out).write_text("\n".join(text).rstrip() + "\n")
     print(f"timing excerpt: wrote {arguments.out}")
-    return 0
+
+    # A failing path is written into the excerpt and then fails the call
+    misses = [f"{level} {mode} {corner} {check} {totals[2]} endpoints, WNS {totals[0]:.1f}"
+              for level, _ in LEVELS for (mode, corner), report in reports[level].items()
+              for check, totals in report["totals"].items() if totals[2] > 0]
+    for miss in misses:
+        print(f"FAIL timing at hand-off: {miss}")
+    return 1 if misses else 0
 
 
 if __name__ == "__main__":
