@@ -138,7 +138,7 @@ The six endpoints are ``verdict_data`` outputs. The same path has +23.5 ps in th
 Not run or open
 ---------------
 
-- The hold miss above. ``make handoff-timing`` reports it and does not fail on it.
+- The hold miss above. In the release run ``make handoff-timing`` only reported it; since commit 080cdf0 it fails on any failing path, after writing the excerpt.
 - The top's final netlist holds 4,657 hold buffers (cells that the repair named so), against 5,080 counted by path in record Clock margins. The tree was not changed since.
 - Crosstalk is not analysed, and the kit has one RC rule set for every corner.
 - The top's DRC ran on a sample of its windows, and the kit has no LVS deck or antenna rules.
