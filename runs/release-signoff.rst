@@ -133,7 +133,7 @@ Hand-off
    func FF         171.7        0.0        0       -5.7      -23.0        6
    verdict             out hold      -5.7     0.0  func FF  u_subdivide.u_verdicts.word[14]$_DFFE_PP_/QN -> verdict_data[14]
 
-The six endpoints are ``verdict_data`` outputs. The same path has +23.5 ps in the top's own timing on the same parasitics. Flat timing takes the port budgets from the mean clock arrival over every register of the engine, the tiles' flops included, and at FF that mean lies later than the spine registers' mean that the top's own run uses, so an output's hold budget is harder flat. This miss is open: either the reference of the port budgets is fixed at the spine registers' mean for the processor, as the integration notes now ask, or the top's ECO gives these outputs about 6 ps more hold. The tile's views agree with the tile inside the flat engine within 4.6 ps at every pin and corner.
+The six endpoints are ``verdict_data`` outputs. The same path has +23.5 ps in the top's own timing on the same parasitics. The constraints count an output's budget from the register nearest the mean clock arrival, and flat that mean takes in the tiles' flops: at FF the reference is a tile register clocked at 374.4 ps, against a mean of 325.5 ps over the top's own registers, while the verdict registers are clocked at 294.8 ps. At FF the tiles' flops thus lie about 49 ps later than the spine's mean, a spread that the flat clock check, run at SS alone, does not see. This miss is open: either the reference of the port budgets is fixed at the spine registers' mean for the processor, as the integration notes now ask, or the top's ECO gives these outputs about 6 ps more hold. The tile's views agree with the tile inside the flat engine within 4.6 ps at every pin and corner.
 
 Not run or open
 ---------------
