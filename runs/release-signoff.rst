@@ -93,8 +93,8 @@ Own checks on the same layouts
    MBIST PASS: netlist of 2 files, plain macros give MBIST_RESULT 0000, a stuck bit in every 256x128 macro gives MBIST_RESULT 3ffc
    SCAN-SHIFT PASS: edgecheck, 17 chains (0: 6260 true, 1: 6259 inverted, ... 16: 1966)
    TILE-LOAD PASS: rtl, FIGURE unit_busy_pct 98
-   equivalence edgecheck final netlist: EQUIVALENT, every x matched
-   equivalence edgecheck_tile final netlist (top's settings, after the release call): EQUIVALENT; changed gate NOT-EQUIVALENT
+   make top-final-equivalence: proved equal, every x matched
+   make tile-final-equivalence, tile-final-equivalence-fault (after the release call): proved equal, an x free; changed gate refused
 
    flat func SS setup 2.6 hold 30.6
    flat func TT setup 115.2 hold 17.4
