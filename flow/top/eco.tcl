@@ -105,9 +105,24 @@ set left [llength [slew_violators]]
 puts "eco: $left pins over $slew_target_ps ps before routing"
 set_max_transition $slew_limit_ps [current_design]
 
+# Output hold for flat timing
+# The constraints count each port's budget from the register nearest the mean clock arrival. Timed flat, that mean
+# takes in the tiles' registers too, and at FF it lay 48.9 ps after the mean over the top's own registers (record
+# Release 1.0 sign-off): the verdict_data outputs, with +23.5 ps here, missed hold by 5.7 ps flat. Hold repair
+# therefore takes every core_clk output with a minimum delay 45 ps under its budget, which with the margin of 5 ps
+# covers that offset, and the budget is set back before the stage is reported.
+set core_reference [at_mean_arrival core_clk]
+set core_outputs [get_ports {edge_ready verdict_valid verdict_data[*] load_ready}]
+for {set chain 0} {$chain < 16} {incr chain} {
+  lappend core_outputs [get_ports "scan_out\[$chain\]"]
+}
+set flat_output_offset_ps 45
+
 global_route -start_incremental
 repair_timing -setup -setup_margin 0
+set_output_delay {*}$core_reference -min [expr {-$flat_output_offset_ps}] $core_outputs
 repair_timing -hold -hold_margin 5
+set_output_delay {*}$core_reference -min 0 $core_outputs
 detailed_placement
 check_placement -verbose
 global_route -end_incremental
