@@ -7,9 +7,11 @@ tools=$2
 shift 2
 
 # Untracked files count as changes, because the RTL lists are taken by wildcard.
+# A modified tree names its changed files, such as the figures that a sign-off record run writes.
 tree=clean
-if [ -n "$(git status --porcelain)" ]; then
-    tree=modified
+changes=$(git status --porcelain | cut -c4- | tr '\n' ' ' | sed 's/ $//')
+if [ -n "$changes" ]; then
+    tree="modified: $changes"
 fi
 
 {

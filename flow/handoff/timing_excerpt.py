@@ -56,7 +56,8 @@ def manifest_head(folder):
         raise ReportError(f"{path}: no manifest")
     lines = path.read_text().splitlines()
     head = dict(line.split(" ", 1) for line in lines[:2] if " " in line)
-    if not re.fullmatch(r"[0-9a-f]{40}", head.get("commit", "")) or head.get("tree") not in ("clean", "modified"):
+    tree_ok = re.fullmatch(r"clean|modified: \S.*", head.get("tree", ""))
+    if not re.fullmatch(r"[0-9a-f]{40}", head.get("commit", "")) or not tree_ok:
         raise ReportError(f"{path}: no commit and tree lines at its head")
     spefs = {}
     for line in lines:
@@ -89,7 +90,8 @@ def main():
         "Timing at hand-off",
         "==================",
         "",
-        f"These figures time the hand-off files of commit {commit} (tree {tree} when they were built): each level",
+        f"These figures time the hand-off files of commit {commit}"
+        + (" (a clean tree)" if tree == "clean" else f" (tree {tree} when they were built)") + ": each level",
         "alone from its own final netlist, parasitics and constraints, the top with the tiles' timing views, and",
         "the engine flat with every tile linked from its own netlist. Times are in ps, and the failing counts are",
         "endpoints. Each run is a session of its own, in mission (func) or scan shift (shift) mode.",
