@@ -27,7 +27,7 @@ flat_env = FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
 
 # The sessions take four threads. The setting is private, so that the levels' own stamps never see it.
 $(FLAT_DIR)/timing_%.txt: private LAYOUT_THREADS := 4
-$(FLAT_DIR)/clock_SS.txt: private LAYOUT_THREADS := 4
+$(FLAT_DIR)/clock_%.txt: private LAYOUT_THREADS := 4
 flat-selftest: private LAYOUT_THREADS := 4
 
 # Timing
@@ -50,18 +50,21 @@ flat-timing: $(foreach run,$(FLAT_RUNS),$(FLAT_DIR)/timing_$(run).txt)
 	@test $$(cat $^ | grep -cE '^flat [a-z]+ [A-Z]+ setup ') -eq $(words $^)
 
 # Clock tree
+# The tree is balanced at SS and judged at SS and at FF, where the tiles' and the spine's cells scale apart.
 # The report stays after a failed limit, for reading.
-.PRECIOUS: $(FLAT_DIR)/clock_SS.txt
+FLAT_CLOCK_CORNERS := SS FF
+.PRECIOUS: $(FLAT_DIR)/clock_%.txt
 
-$(FLAT_DIR)/clock_SS.txt: $(FLAT_INPUTS) flow/check/flat_clock.tcl $(FLAT_SOURCES)
+$(FLAT_DIR)/clock_%.txt: $(FLAT_INPUTS) flow/check/flat_clock.tcl $(FLAT_SOURCES)
 	@mkdir -p $(FLAT_DIR)/logs
-	@echo "flat clock: SS"
-	@$(flat_env) FLAT_OUT=$(FLAT_DIR) $(call layout,flow/check/flat_clock.tcl,$(FLAT_DIR)/logs/clock_SS.log) || \
-		{ grep -E '^(PASS|FAIL|flat)' $(FLAT_DIR)/logs/clock_SS.log; exit 1; }
+	@echo "flat clock: $*"
+	@$(flat_env) FLAT_CORNER=$* FLAT_OUT=$(FLAT_DIR) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF_$*) \
+		FLAT_TILE_SPEF=$(FLAT_TILE_SPEF_$*) $(call layout,flow/check/flat_clock.tcl,$(FLAT_DIR)/logs/clock_$*.log) || \
+		{ grep -E '^(PASS|FAIL|flat)' $(FLAT_DIR)/logs/clock_$*.log; exit 1; }
 
-flat-clock: $(FLAT_DIR)/clock_SS.txt
-	@grep -E '^(PASS|FAIL|flat)' $<
-	@! grep -q '^FAIL' $<
+flat-clock: $(foreach corner,$(FLAT_CLOCK_CORNERS),$(FLAT_DIR)/clock_$(corner).txt)
+	@grep -E '^(PASS|FAIL|flat)' $^
+	@! grep -q '^FAIL' $^
 
 # Self-test
 # Each case hands a script one bad input or limit, which it must refuse with its own FAIL line. The clock
@@ -76,7 +79,7 @@ flat-selftest: $(FLAT_INPUTS) flow/check/flat_timing.tcl flow/check/flat_clock.t
 	@$(call flat_refused,tile_spef_as_top,FLAT_TOP_SPEF=$(FLAT_TILE_SPEF),flat_timing.tcl,top SPEF .* is of edgecheck_tile)
 	@$(call flat_refused,no_macro_libs,FLAT_LIBS_SS="$(LIBS_SLOW)",flat_timing.tcl,[0-9]* cells have no Liberty view)
 	@$(call flat_refused,bad_mode,FLAT_MODE=capture,flat_timing.tcl,mode capture)
-	@$(call flat_refused,clock_at_ff,FLAT_CORNER=FF,flat_clock.tcl,the clock check runs at SS alone)
+	@$(call flat_refused,clock_at_tt,FLAT_CORNER=TT,flat_clock.tcl,the clock check runs at SS or FF)
 	@$(call flat_case,loose,$(FLAT_LOOSE),flat_clock.tcl) || { echo "FAIL the clock check refused loose limits"; exit 1; }
 	@grep '^flat clock SS' $(FLAT_SELFTEST_DIR)/loose.log
 	@$(call flat_refused,tile_skew,$(FLAT_LOOSE) FLAT_TILE_SKEW_LIMIT=1,flat_clock.tcl,core_clk skew within u_tile_0)

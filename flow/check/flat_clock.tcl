@@ -1,4 +1,5 @@
-# Flat clock insertion and skew of the routed engine at SS, spine and tile flops alike
+# Flat clock insertion and skew of the routed engine at SS or FF, spine and tile flops alike
+# The tree was balanced at SS. At FF the tiles' cells and the spine's scale apart, so the skew is judged at both.
 
 # The limits are those of the specification (Edge validation engine, Clocking).
 proc limit {name default} {
@@ -13,19 +14,23 @@ set insertion_limit [limit FLAT_INSERTION_LIMIT 650]
 set tile_skew_limit [limit FLAT_TILE_SKEW_LIMIT 60]
 set engine_skew_limit [limit FLAT_ENGINE_SKEW_LIMIT 120]
 
-foreach {name wanted} {FLAT_MODE func FLAT_CORNER SS} {
-  if {[info exists ::env($name)] && $::env($name) ni [list "" $wanted]} {
-    puts "FAIL the clock check runs at $wanted alone, not at $name $::env($name)"
-    exit 1
-  }
-  set ::env($name) $wanted
+if {[info exists ::env(FLAT_MODE)] && $::env(FLAT_MODE) ni {"" func}} {
+  puts "FAIL the clock check runs in func alone, not in FLAT_MODE $::env(FLAT_MODE)"
+  exit 1
 }
+set ::env(FLAT_MODE) func
+if {![info exists ::env(FLAT_CORNER)] || $::env(FLAT_CORNER) eq ""} { set ::env(FLAT_CORNER) SS }
+if {$::env(FLAT_CORNER) ni {SS FF}} {
+  puts "FAIL the clock check runs at SS or FF, not at FLAT_CORNER $::env(FLAT_CORNER)"
+  exit 1
+}
+set clock_corner $::env(FLAT_CORNER)
 if {[catch {source flow/check/flat_design.tcl} message]} {
   puts "FAIL flat design could not be loaded: $message"
   exit 1
 }
 
-set report [open $out/clock_SS.txt w]
+set report [open $out/clock_$clock_corner.txt w]
 proc say {{line ""}} {
   puts $line
   puts $::report $line
@@ -62,7 +67,7 @@ proc summary {label times} {
     $low $mean $high [expr {$high - $low}]
 }
 
-say "Flat clock tree of the engine: mode func, corner SS, propagated clocks, times in ps"
+say "Flat clock tree of the engine: mode func, corner $clock_corner, propagated clocks, times in ps"
 say "top netlist $top_netlist, tile netlist $tile_netlist"
 say "top SPEF $top_spef, tile SPEF $tile_spef"
 
@@ -127,6 +132,6 @@ dict for {clock check} $checks {
 }
 
 say
-say "flat clock SS: $failures of the limits failed"
+say "flat clock $clock_corner: $failures of the limits failed"
 close $report
 exit [expr {$failures > 0}]

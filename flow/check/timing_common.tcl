@@ -27,10 +27,13 @@ proc read_corner_libs {libs copies} {
       set text [read $channel]
       close $channel
       set gates [regsub -all {\n\s*when : "\(ENA\) \+ \(!ENA \* SE\)";} $text "" text]
+      # Sessions side by side share the copies, so each writes its own and renames it into place, which leaves a
+      # copy that another session is reading whole.
       set lib $copies/[file tail $lib]
-      set channel [open $lib w]
+      set channel [open $lib.[pid] w]
       puts -nonewline $channel $text
       close $channel
+      file rename -force $lib.[pid] $lib
       puts "liberty: $gates clock gate conditions dropped in [file tail $lib]"
     }
     read_liberty $lib
