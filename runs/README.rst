@@ -212,13 +212,22 @@ One row a run that decided something. WNS, TNS and hold are at SS from the flow'
      - +10.1 at FF (sign-off)
      - 0
      - 0
-     - 9,488 (spine)
-   * - Release 1.0 sign-off
+     - 9,495 (spine)
+   * - Release 1.0 sign-off, first call (commit 76d6b59)
      - engine, flat
-     - flat timing, clock and drop; hand-off timing: hold -5.7 at FF on six outputs with the hand-off parasitics
+     - flat timing, clock and drop; hand-off timing: hold -5.7 at FF on six verdict outputs with the hand-off parasitics
      - +2.6 (+10.8 on the hand-off parasitics)
      - 0
      - +0.2 at FF (-5.7 on the hand-off parasitics)
+     -
+     -
+     -
+   * - Release 1.0 sign-off
+     - engine, flat
+     - flat timing, clock at SS and FF, and drop; hand-off timing met at every corner in both modes
+     - +2.6 (+10.8 on the hand-off parasitics)
+     - 0
+     - +10.2 at FF (+9.8 on the hand-off parasitics)
      -
      -
      -

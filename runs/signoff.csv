@@ -4,7 +4,7 @@ edgecheck,bench_cycles,10660
 edgecheck,bench_tests_per_kcycle,23551
 edgecheck,bench_window_end_ns,9549
 edgecheck,bench_window_start_ns,6420
-edgecheck,cell_area_um2,9487.56
+edgecheck,cell_area_um2,9494.66
 edgecheck,core_area_um2,152215
 edgecheck,die_area_um2,153926
 edgecheck,excepted_endpoints,456
@@ -12,11 +12,11 @@ edgecheck,exceptions,16
 edgecheck,hold_slack_ns,0.010093
 edgecheck,max_delays_ns,0.952
 edgecheck,period_ns,0.952
-edgecheck,power_mw,167.548
-edgecheck,setup_slack_ns,0.013496
+edgecheck,power_mw,167.549
+edgecheck,setup_slack_ns,0.013489
 edgecheck,synth_cells,45739
 edgecheck,timed_endpoints,55888
-edgecheck,wire_length_um,986230
+edgecheck,wire_length_um,986290
 edgecheck_tile,bench_bank_reads_per_kcycle,7839
 edgecheck_tile,bench_cycles,10660
 edgecheck_tile,bench_tests_per_kcycle,23551
