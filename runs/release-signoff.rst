@@ -110,7 +110,7 @@ Own checks on the same layouts
    FF: PASS core_clk skew across the engine 59.9, limit 120
    FF: PASS core_clk largest insertion 369.3 (late 396.1) at u_tile_2/u_walk.u_node_buffer.g_tag[8].word_value[97]$_DFF_P_/CLK, limit 650
 
-Flat timing (``make flat-timing``) takes the router's parasitics for both levels. Its hold at FF rose from +0.2 ps in the earlier call to +10.2 ps, now set by a path inside the tiles. The flat clock check now runs at FF as well: there the tiles' flops lie later against the spine's than at SS (the engine's spread is 59.9 ps against 48.7 ps), well inside the limit of 120 ps. The largest insertion with the late derate is 595.2 ps, 55 ps inside the limit.
+Flat timing (``make flat-timing``) takes the router's parasitics for both levels. Its hold at FF rose from +0.2 ps in the earlier call to +10.2 ps, now set by the spine's scan path that also sets the top's own +10.1 ps. The flat clock check now runs at FF as well: there the tiles' flops lie later against the spine's than at SS (the engine's spread is 59.9 ps against 48.7 ps), well inside the limit of 120 ps. The largest insertion with the late derate is 595.2 ps, 55 ps inside the limit.
 
 Drop at 1.25 times the virus
 ----------------------------
