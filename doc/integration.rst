@@ -7,7 +7,7 @@ The engine (``edgecheck``) goes into the processor as one hard block. Inside it,
 
 The RTL is that of commit 88f08b8. A tile's walk now goes depth first once its stored items and reads in flight reach the take limit, with a 64-entry item store, eight request credits and twelve tags (specification, section Tree walk). In the bench's workload run the engine makes about 23,300 sphere-box tests and 7,760 tree-bank reads per 1,000 cycles, against goals of 22,500 and 7,500 (record Workload cycles), and the release runs' bench read 23,551 and 7,839 in its measured window (record Release 1.0 sign-off). The three selects that could read past the end of their vector now pick existing words only, so the top's final-netlist proof no longer lets an x of the RTL take any value. On those terms the release's proof found the top's final netlist equivalent to its RTL.
 
-Measured figures come from the release sign-off runs of both levels and the layouts they judged (record Release 1.0 sign-off, commit 76d6b59) unless a table names another record. Both levels' release sign-off runs read SIGNOFF PASS. Of the project's own checks that follow them, the tile's final-netlist proof missed in that run and passed once it took the top's settings, and the engine timed flat on the hand-off parasitics misses hold at FF by 5.7 ps on six outputs (Open items). Figures that rest on the SRAMs' abstract views, their typical-only Liberty or their assumed power are marked as estimates.
+Measured figures come from the release sign-off runs of both levels and the layouts they judged (record Release 1.0 sign-off, commit 3b34c55) unless a table names another record. Both levels' release sign-off runs read SIGNOFF PASS, and every one of the project's own checks that follow them passed, the hand-off timing of each level and of the engine flat included. Figures that rest on the SRAMs' abstract views, their typical-only Liberty or their assumed power are marked as estimates.
 
 Outline and pins
 ----------------
@@ -102,12 +102,12 @@ Every port budget counts from the mean clock arrival at the engine's registers, 
      - 114.7 ps
      -
      - record Release 1.0 sign-off
-   * - core_clk skew across the engine (spine and tiles timed flat), SS
-     - 48.8 ps
+   * - core_clk skew across the engine (spine and tiles timed flat), SS and FF
+     - 48.7 ps at SS, 59.9 ps at FF
      - 120 ps
      - record Release 1.0 sign-off
-   * - core_clk skew within a tile, SS
-     - 22.8 ps
+   * - core_clk skew within a tile, SS and FF
+     - 22.8 ps at SS, 24.8 ps at FF
      - 60 ps
      - record Release 1.0 sign-off
    * - largest insertion delay, clock pin to any flop, SS
@@ -156,9 +156,9 @@ Each budget is the share of the period that the processor uses outside the engin
      - held at 0
      - held at 1
 
-The release run met every budget in both modes at SS, TT and FF. Over all paths the worst setup slack was +13.5 ps (mission, SS) and the worst hold slack +10.1 ps (mission, FF), and shift had +0.70 ns of setup at SS (record Release 1.0 sign-off). Timed flat on the router's parasitics, with every tile linked from its own netlist, the engine has +2.6 ps of setup at SS and +0.2 ps of hold at FF in mission mode, and no failing path in either mode at any corner (record Release 1.0 sign-off). On the hand-off parasitics it misses hold at FF by up to 5.7 ps on six ``verdict_data`` outputs, for the reason given under Open items. Paths that touch an SRAM are estimates, because the SRAMs have a typical view only, derated by 10% each way for the corners.
+The release run met every budget in both modes at SS, TT and FF. Over all paths the worst setup slack was +13.5 ps (mission, SS) and the worst hold slack +10.1 ps (mission, FF), and shift had +0.70 ns of setup at SS (record Release 1.0 sign-off). Timed flat on the router's parasitics, with every tile linked from its own netlist, the engine has +2.6 ps of setup at SS and +10.2 ps of hold at FF in mission mode, and no failing path in either mode at any corner; on the hand-off parasitics it has +10.8 ps and +9.8 ps (record Release 1.0 sign-off). Timed flat, the mean clock arrival that the budgets count from takes in the tiles' flops, which at FF lie about 49 ps later than the spine's registers, so an output's hold budget then starts later. The top's ECO leaves every core_clk output 45 ps more hold than its budget asks, so the budgets hold with either reference: the ``verdict_data`` outputs have +74.6 ps alone and +38.9 ps flat at FF. Paths that touch an SRAM are estimates, because the SRAMs have a typical view only, derated by 10% each way for the corners.
 
-Every pin of the block is within the cells' slew limit of 0.32 ns. The top's routed ECO mends each net over it at its driver, with a stronger cell of the same function and, where that is not enough, a buffer halfway to the load (record Top slew ECO). In the release run the worst pin reads 0.302 ns at SS and 0.294 ns at FF (record Release 1.0 sign-off).
+Every pin of the block is within the cells' slew limit of 0.32 ns. The top's routed ECO mends each net over it at its driver, with a stronger cell of the same function and, where that is not enough, a buffer halfway to the load (record Top slew ECO). In the release run the worst pin reads 0.301 ns at SS and 0.294 ns at FF (record Release 1.0 sign-off).
 
 Paths between core_clk and pclk stay inside the engine. Each ends on a two-flop synchroniser or on a word held under a synchronised request, so the processor needs no phase or frequency relation between the two clocks.
 
@@ -406,7 +406,7 @@ Open items
 - The plan gives the whole 3% drop limit to the engine and none to the package or the processor's grid. The processor team must either set a limit for those above the engine's 3% or agree a share of the engine's unused headroom (Supply).
 - The drop is static only. No dynamic drop was solved and current density was not judged.
 - Flat timing reads one RC extraction for every corner, because the kit has one set of rules, and analyses no crosstalk.
-- Flat timing holds with thin margins on the router's parasitics: +2.6 ps of setup at SS and +0.2 ps of hold at FF (Port budgets). On the hand-off parasitics, which are sign-off's own extraction at each corner, the flat engine misses hold at FF by up to 5.7 ps on six ``verdict_data`` outputs (23.0 ps in all). Flat timing takes the port budgets from the mean clock arrival over every register of the engine, the tiles' flops included, which at FF lies later than the mean over the spine's registers that the top's own run and its views use; timed that way the same paths have +23.5 ps. The processor must therefore deliver core_clk at the spine's mean arrival (Clocks), or add about 6 ps of hold on its side of ``verdict_data``. Any change to the layout of either level must be timed flat again before hand-off.
+- Flat timing's setup margin is thin: +2.6 ps at SS on the router's parasitics and +10.8 ps on the hand-off parasitics (Port budgets). Its hold at FF is +10.2 ps and +9.8 ps. Any change to the layout of either level must be timed flat again before hand-off.
 - The top's tree puts about 5,080 hold buffers into the spine (record Clock margins), which is high. Most sit on the spine's link registers into the tiles, whose hold time is the tile's own clock latency, on the input ports, whose capture clock carries the 5% derate over the whole insertion, and between the register tree's gated branches. The eight edge-table slot gates each clock 261 registers spread over most of the spine, and the tree pads every other register to match their branches. A copy of such a gate beside each group of its registers is the cure, but a copy made by hand left both levels' final-netlist proofs without an answer, so none was kept.
 - The tile's node buffer selects its words by a four-bit tag from twelve entries, so the RTL gives x for tags 12 to 15, which are never given out. The tile's final-netlist proof therefore lets an x of the RTL take any value (record Tile final-netlist proof after the walk change). The RTL fix, a select over the twelve entries only, waits for the next RTL change.
 - The top's design-rule check ran on a sample of 313 of its 1,564 windows, and it did not judge 278,130 markers in 17 rules that the kit's stock blocks break too. The kit has no layout-versus-schematic deck, so that check traces metal and vias to the cells' pins without extracting devices, and it has no antenna rules.
