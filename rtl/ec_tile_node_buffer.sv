@@ -61,8 +61,21 @@ module ec_tile_node_buffer
     assign node[t] = word_value;
   end
 
-  assign offer_mask = mask[offer_tag];
-  assign fetch_word = node[fetch_tag];
-  assign fetch_level = level[fetch_tag];
+  // The selects are muxes over the twelve entries that exist: a tag past them (12 to 15, never given out) reads
+  // an all-zero mask, word and level rather than past the arrays.
+  always_comb begin
+    offer_mask = '0;
+    fetch_word = '0;
+    fetch_level = '0;
+    for (int t = 0; t < NODE_READS_IN_FLIGHT; t++) begin
+      if (offer_tag == NODE_TAG_W'(t)) begin
+        offer_mask = mask[t];
+      end
+      if (fetch_tag == NODE_TAG_W'(t)) begin
+        fetch_word = node[t];
+        fetch_level = level[t];
+      end
+    end
+  end
 
 endmodule

@@ -137,6 +137,7 @@ module ec_tile_walk
   logic [NODE_READS_IN_FLIGHT-1:0] tag_data;
   logic [NODE_READS_IN_FLIGHT-1:0] tag_ready;
   logic [NODE_READS_IN_FLIGHT-1:0] tag_stale;
+  logic                            response_stale;
   logic                     roomy;
   logic                     tag_free;
   logic [NODE_TAG_W-1:0]    free_tag;
@@ -305,6 +306,17 @@ module ec_tile_walk
 
   assign offer_valid = (tag_ready != '0);
 
+  // A response's tag selects its stale flag by a mux over the twelve tags that exist; a tag past them (never given
+  // out) reads as not stale, and the node buffer has no entry for it to write.
+  always_comb begin
+    response_stale = 1'b0;
+    for (int t = 0; t < NODE_READS_IN_FLIGHT; t++) begin
+      if (response_tag == NODE_TAG_W'(t)) begin
+        response_stale = tag_stale[t];
+      end
+    end
+  end
+
   // node buffer
   ec_tile_node_buffer u_node_buffer (
     .clk           (clk),
@@ -314,7 +326,7 @@ module ec_tile_walk
     .context_tag   (free_tag),
     .context_mask  (current_mask),
     .context_level (current_level),
-    .word_write    (response_valid && !tag_stale[response_tag]),
+    .word_write    (response_valid && !response_stale),
     .word_tag      (response_tag),
     .word          (response_word),
     .offer_tag     (offer_tag),
