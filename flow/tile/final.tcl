@@ -1,19 +1,22 @@
 # Tile results: DEF, netlist, parasitics, LEF abstract and chain lengths
 
 source [file join [file dirname [info script]] setup.tcl]
-load_stage $results 11_fill
+# The released layout's results go to a folder of their own, from the stage before the functional ECO.
+set stage $::env(TILE_FINAL_STAGE)
+set out $::env(TILE_FINAL_DIR)
+load_stage $results $stage
 source [file join $platform setRC.tcl]
 
-write_def [file join $results final.def]
-write_verilog [file join $results final.v]
-write_abstract_lef -bloat_occupied_layers [file join $results $design.lef]
+write_def [file join $out final.def]
+write_verilog [file join $out final.v]
+write_abstract_lef -bloat_occupied_layers [file join $out $design.lef]
 extract_parasitics -ext_model_file [file join $platform rcx_patterns.rules]
-write_spef [file join $results final.spef]
+write_spef [file join $out final.spef]
 
 # Chain lengths
 # Each chain is traced on the final netlist, so a link that repair or fill broke stops the stage.
-file mkdir [file join $results reports]
-set lengths [open [file join $results reports scan_lengths.txt] w]
+file mkdir [file join $out reports]
+set lengths [open [file join $out reports scan_lengths.txt] w]
 foreach chain $scan_chains {
     lassign $chain scan_in scan_out
     lassign [scan_trace $scan_in] flops kind end

@@ -8,13 +8,14 @@ set corner $::env(VIEW_CORNER)
 foreach lib $::env(VIEW_LIBS) {
     read_liberty $lib
 }
-read_db [file join $results 11_fill.odb]
-read_spef [file join $results final.spef]
+set out $::env(TILE_FINAL_DIR)
+read_db [file join $results $::env(TILE_FINAL_STAGE).odb]
+read_spef [file join $out final.spef]
 
 # The top's own cells drive the pins, so the view counts no driving cell into its arcs.
 set views_without_drivers 1
 set ::clock_tree_built 1
 read_sdc $::env(TILE_SDC)
 
-file mkdir [file join $results views]
-write_timing_model -library_name ${design}_$corner [file join $results views ${design}_$corner.lib]
+file mkdir [file join $out views]
+write_timing_model -library_name ${design}_$corner [file join $out views ${design}_$corner.lib]

@@ -3,7 +3,7 @@
 set corners slow
 source flow/top/setup.tcl
 source flow/lib/scan.tcl
-read_db $top_out/9_fill.odb
+read_db $top_out/10_tile.odb
 source $platform/setRC.tcl
 
 write_def $top_out/final.def
