@@ -1,6 +1,6 @@
 # Checks of both levels: model, bench and mutants, own simulations, early sign-off and the CI gate
 
-.PHONY: test ci signoff release model-test bench-tile bench-top own-checks own-checks-netlist early-tile early-top \
+.PHONY: test ci signoff release model-test bench-tile bench-top own-checks own-checks-netlist mutant-runs early-tile early-top \
 	flow-gate-tile flow-gate-top flow-gate-selftest gate-tile gate-top
 
 SIGNOFF ?= signoff
@@ -29,6 +29,12 @@ own-checks:
 	tests/scan_shift/run.sh selftest
 	tests/tile_load/run.sh rtl
 	tests/tile_load/run.sh selftest
+	tests/tile_ports/run.sh rtl
+	tests/tile_ports/run.sh selftest
+
+# The survivors of sign-off's mutant draws, each planted by hand and run under the tile monitors
+mutant-runs:
+	tests/mutants/run.sh
 
 # Own simulations on the final netlists: the scan shift through every chain, the reset from X and the memory BIST
 own-checks-netlist: $(TOP_DIR)/final.v $(TILE_DIR)/final.v
@@ -73,7 +79,7 @@ flow-gate-selftest:
 	grep -q 'selftest_flow_setup, selftest_flow_router_violations' $(BUILD)/flow_gate/selftest.log
 
 # The test command of the README
-test: model-test bench-tile bench-top own-checks
+test: model-test bench-tile bench-top own-checks mutant-runs
 
 # Continuous integration: the tests, both flows at full size as far as they go, and their checks
 # The top is a second make, so that it reads the tile's own views, which the first one writes.

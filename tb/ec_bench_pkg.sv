@@ -70,6 +70,11 @@ package ec_bench_pkg;
   localparam int REFILL_LEVEL = 96;
   localparam real STATUS_LAG_NS = 40.0;
 
+  // The workload's rates must stay at 93.75% of the ceiling of three test
+  // units and one bank read a cycle for each tile.
+  localparam longint WORKLOAD_TESTS_PER_KCYCLE = 22500;
+  localparam longint WORKLOAD_READS_PER_KCYCLE = 7500;
+
   class EdgecheckBench;
     CaseFiles scene;
 
@@ -1173,6 +1178,8 @@ package ec_bench_pkg;
       longint      reads_end_cycle;
       real         window_start_ns;
       real         window_end_ns;
+      longint      tests_rate;
+      longint      reads_rate;
       logic [31:0] level;
 
       reset_both();
@@ -1199,10 +1206,16 @@ package ec_bench_pkg;
       if (level == 0)
         fail("the edge queue ran empty during the measured window");
 
-      $display("FIGURE tests_per_kcycle %0d",
-               64'(tests_end - tests_start) * 1000 / (tests_end_cycle - tests_start_cycle));
-      $display("FIGURE bank_reads_per_kcycle %0d",
-               64'(reads_end - reads_start) * 1000 / (reads_end_cycle - reads_start_cycle));
+      tests_rate = 64'(tests_end - tests_start) * 1000 / (tests_end_cycle - tests_start_cycle);
+      reads_rate = 64'(reads_end - reads_start) * 1000 / (reads_end_cycle - reads_start_cycle);
+      $display("FIGURE tests_per_kcycle %0d", tests_rate);
+      $display("FIGURE bank_reads_per_kcycle %0d", reads_rate);
+      if (tests_rate < WORKLOAD_TESTS_PER_KCYCLE)
+        fail($sformatf("the workload made %0d tests per 1,000 cycles, below %0d", tests_rate,
+                       WORKLOAD_TESTS_PER_KCYCLE));
+      if (reads_rate < WORKLOAD_READS_PER_KCYCLE)
+        fail($sformatf("the workload made %0d bank reads per 1,000 cycles, below %0d", reads_rate,
+                       WORKLOAD_READS_PER_KCYCLE));
       $display("FIGURE window_start_ns %0d", longint'(window_start_ns));
       $display("FIGURE window_end_ns %0d", longint'(window_end_ns));
 
