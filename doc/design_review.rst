@@ -173,3 +173,23 @@ The walk's store rule, credits and tags were changed after the RTL freeze, becau
      - low
      - None. Such a tree breaks the interface's rule, and the bench asserts the level bound.
      - the item store's level assertion in every run
+
+Release 1.1
+-----------
+
+The tile's final-netlist proof after the walk change could settle only by letting an x of the RTL take any value (record Tile final-netlist proof after the walk change). The RTL was reopened for the selects that caused it, and both levels were searched for any other.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The node buffer selects its word, mask and level by a four-bit tag from twelve entries, and the walk reads a response's stale flag the same way, so the RTL gives x for tags 12 to 15. No tag past 11 is given out, but the netlist may return any entry there and a proof cannot match the RTL's x.
+     - low
+     - All four selects are muxes over the twelve entries, and a tag past 11 reads zero. The released tile layout takes a functional ECO (record Tile functional ECO). The search of both levels, by the reference's findings and the lint, found no other read past the end of a vector.
+     - the tile monitors' assertions ``a_request_tag`` and ``a_response_tag`` in every bench run (``tests/tile_ports/run.sh rtl``); both levels' final-netlist proofs with every x matched (``make tile-final-equivalence``, ``make top-final-equivalence``)

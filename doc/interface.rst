@@ -425,7 +425,7 @@ Each of the eight tiles has the same ports, all on its spine-facing edge, and re
 
 Tasks. The spine holds two task credits for each tile and sends a task only with a credit in hand. A credit comes back with the task's result. A tile takes a task in any cycle, holds at most two, and returns each result exactly once, in any order. Results are never refused.
 
-Node reads. After reset the tile holds eight request credits. A request uses one, and the spine returns it on ``node_req_credit`` when the request leaves the spine's eight-entry request queue for that tile. A tile has at most twelve reads in flight, one for each tag, and the spine answers every request exactly once, in any order. Responses are never refused.
+Node reads. After reset the tile holds eight request credits. A request uses one, and the spine returns it on ``node_req_credit`` when the request leaves the spine's eight-entry request queue for that tile. A tile has at most twelve reads in flight, one for each tag, and the spine answers every request exactly once, in any order. Responses are never refused. Tags run from 0 to 11, and the spine returns each request's tag unchanged, so a tag past 11 never crosses either port. A response with such a tag would write no entry of the node buffer, whose selects read an all-zero word, mask and level for it.
 
 Geometry. ``cfg_addr`` is the geometry word index k of the register map, and every tile keeps its own copy of each word. The spine sends words only while the engine is idle.
 

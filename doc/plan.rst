@@ -184,7 +184,7 @@ A depth-first item has only its one read out. If that read is still out when the
 
 For example, the workload's tree has eight children a node, and the three spheres of its mask touch every inner node and just miss every leaf. A tile then reads one node and tests it in every cycle, holds at most 27 items and never leaves free mode. The full 2,047-node tree of fanout 2 reaches the limit of 47 and walks part of its deepest levels depth first.
 
-Credits and tags set the read rate. A request credit goes from the walk through the tile's port register, the transport register and the spine's request register to the grant, and comes back through the credit register, the transport register and the tile's port register, so it is usable seven cycles after the request that spent it. Eight credits keep one read a cycle going with one cycle to spare for a bank conflict. A tag is busy from the request until the last test group of its node has fetched the word, about eleven cycles at full rate, so the tile has twelve tags. Both counts assume exactly one transport register each way between a tile and the spine, so the floorplan must not add another. With two each way the loop is nine cycles, and the tile would need about twelve credits, a twelve-entry spine queue and fourteen tags. Measured on the workload before this change (four credits, eight tags and a store rule that left free mode at 25 items), a tile spent 42% of the window with every test unit busy, 25% waiting on the store rule and 9% waiting on credits (record Workload cycles).
+Credits and tags set the read rate. A request credit goes from the walk through the tile's port register, the transport register and the spine's request register to the grant, and comes back through the credit register, the transport register and the tile's port register, so it is usable seven cycles after the request that spent it. Eight credits keep one read a cycle going with one cycle to spare for a bank conflict. A tag is busy from the request until the last test group of its node has fetched the word, about eleven cycles at full rate, so the tile has twelve tags. The node buffer holds a word, a sphere mask and a level for each tag. Its selects are muxes over the twelve entries, so a four-bit tag past 11, which is never given out, reads all zeros rather than an undefined value. Both counts assume exactly one transport register each way between a tile and the spine, so the floorplan must not add another. With two each way the loop is nine cycles, and the tile would need about twelve credits, a twelve-entry spine queue and fourteen tags. Measured on the workload before this change (four credits, eight tags and a store rule that left free mode at 25 items), a tile spent 42% of the window with every test unit busy, 25% waiting on the store rule and 9% waiting on credits (record Workload cycles).
 
 The result carries a score hint: 16 times the number of spheres that touch the root with the task's margin, at most 255, for a hit, and 0 for a free result.
 
