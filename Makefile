@@ -288,7 +288,13 @@ $(TILE_DIR)/reports/%.png: $(TILE_DIR)/%.def flow/tile/picture.tcl
 	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ \
 		openroad -exit -no_init -no_splash flow/tile/picture.tcl > $(TILE_DIR)/logs/picture_$*.log 2>&1
 
-tile-pictures: $(TILE_DIR)/reports/6_place.png $(TILE_DIR)/reports/final.png
+# The functional ECO's new cells and rerouted nets, highlighted over the cells around them
+$(TILE_DIR)/reports/eco.png: $(TILE_DIR)/final.def $(TILE_ECO)/route_nets.txt flow/tile/eco_picture.tcl
+	@echo "picture: $@"
+	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_NETS=$(TILE_ECO)/route_nets.txt PICTURE_PNG=$@ \
+		openroad -gui -exit -no_init -no_splash flow/tile/eco_picture.tcl > $(TILE_DIR)/logs/picture_eco.log 2>&1
+
+tile-pictures: $(TILE_DIR)/reports/6_place.png $(TILE_DIR)/reports/final.png $(TILE_DIR)/reports/eco.png
 
 # Summary lines of the tile's logs
 tile-excerpts: tile-final
