@@ -48,7 +48,7 @@ export TILE_RESULTS := $(TILE_DIR)
 export TILE_NETLIST := $(TILE_DIR)/1_synth.v
 export TILE_SDC
 
-tile: tile-final tile-views tile-check tile-1.0
+tile: tile-final tile-views tile-check tile-1.0 $(TILE_DIR)/eco/1_synth.v
 
 # Release 1.0's RTL
 # The tile's layout is the released one, built from the RTL of release 1.0, and the functional ECO below brings it
