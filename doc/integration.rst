@@ -5,9 +5,9 @@ The engine (``edgecheck``) goes into the processor as one hard block. Inside it,
 
 ``make top`` builds the block's hand-off views under ``build/edgecheck/views``: the LEF abstract, the GDS, a Liberty view for each corner (SS, TT and FF), the netlist, the SPEF and the SDC of both modes. ``make handoff`` gathers both levels under ``build/handoff`` with a SPEF for each corner from sign-off's extraction, constraints that read without the project's helpers, and a manifest with each file's SHA-256. Ports, registers and word formats are in the interface document. The specification derives the sizes, budgets and shares that this document uses.
 
-The RTL is that of commit 88f08b8. A tile's walk now goes depth first once its stored items and reads in flight reach the take limit, with a 64-entry item store, eight request credits and twelve tags (specification, section Tree walk). In the bench's workload run the engine makes about 23,300 sphere-box tests and 7,760 tree-bank reads per 1,000 cycles, against goals of 22,500 and 7,500 (record Workload cycles), and the release runs' bench read 23,551 and 7,839 in its measured window (record Release 1.0 sign-off). The three selects that could read past the end of their vector now pick existing words only, so the top's final-netlist proof no longer lets an x of the RTL take any value. On those terms the release's proof found the top's final netlist equivalent to its RTL.
+The RTL is that of commit 45eef1d, which differs from release 1.0's (commit 88f08b8) only in the tile's node buffer and walk, whose selects now read zero for a tag past 11, a tag that never crosses the tile ports. The tile's layout is release 1.0's with a functional ECO of 11 cells (record Tile functional ECO), and the engine top's layout is release 1.0's. A tile's walk now goes depth first once its stored items and reads in flight reach the take limit, with a 64-entry item store, eight request credits and twelve tags (specification, section Tree walk). In the bench's workload run the engine makes about 23,300 sphere-box tests and 7,760 tree-bank reads per 1,000 cycles, against goals of 22,500 and 7,500 (record Workload cycles), and the release runs' bench read 23,551 and 7,839 in its measured window (record Release 1.0 sign-off). The three selects that could read past the end of their vector now pick existing words only, so the top's final-netlist proof no longer lets an x of the RTL take any value. On those terms the release's proof found the top's final netlist equivalent to its RTL.
 
-Measured figures come from the release sign-off runs of both levels and the layouts they judged (record Release 1.0 sign-off, commit 3b34c55) unless a table names another record. Both levels' release sign-off runs read SIGNOFF PASS, and every one of the project's own checks that follow them passed, the hand-off timing of each level and of the engine flat included. Figures that rest on the SRAMs' abstract views, their typical-only Liberty or their assumed power are marked as estimates.
+Measured figures come from the release sign-off runs of both levels and the layouts they judged (record Release 1.0 sign-off, commit 3b34c55, and record Release 1.1 sign-off, commit 13bd9a8, which repeated every top figure) unless a table names another record. Against release 1.0, the tile's views moved in two places only: its minimum period at SS is 950.5 ps (940.9 ps before), against the 952 ps clock, and the setup arc of ``node_rsp_data[66]`` at SS grew by 1.35 ps. No other arc at any corner moved by 1 ps or more, and the abstract differs only in the order of its pins. Timed flat on the router's parasitics, the engine's setup at SS is now +1.5 ps, and on the hand-off parasitics +9.8 ps. Both levels' release sign-off runs read SIGNOFF PASS, and every one of the project's own checks that follow them passed, the hand-off timing of each level and of the engine flat included. Figures that rest on the SRAMs' abstract views, their typical-only Liberty or their assumed power are marked as estimates.
 
 Outline and pins
 ----------------

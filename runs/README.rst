@@ -231,3 +231,39 @@ One row a run that decided something. WNS, TNS and hold are at SS from the flow'
      -
      -
      -
+   * - Tile functional ECO
+     - tile
+     - release 1.0's layout with 11 new cells and 22 rerouted nets; final netlist proved against the present RTL, every x matched
+     - +10.4 (sign-off; +1.5 in the flow)
+     - 0
+     - +9.8 at FF (sign-off)
+     -
+     - 0
+     - 7,844
+   * - Release 1.1 sign-off
+     - tile
+     - GDS, whole sign-off with the release bars: PASS
+     - +10.4 (sign-off)
+     - 0
+     - +9.8 at FF (sign-off)
+     - 0
+     - 0
+     - 7,844
+   * - Release 1.1 sign-off
+     - top
+     - release 1.0's layout, timed with the present tile views; whole sign-off with the release bars: PASS
+     - +13.5 (sign-off)
+     - 0
+     - +10.1 at FF (sign-off)
+     - 0
+     - 0
+     - 9,495 (spine)
+   * - Release 1.1 sign-off
+     - engine, flat
+     - flat timing, clock at SS and FF, and drop; hand-off timing met at every corner in both modes
+     - +1.5 (+9.8 on the hand-off parasitics)
+     - 0
+     - +10.2 at FF (+9.8 on the hand-off parasitics)
+     -
+     -
+     -

@@ -22,15 +22,15 @@ edgecheck_tile,bench_cycles,10660
 edgecheck_tile,bench_tests_per_kcycle,23551
 edgecheck_tile,bench_window_end_ns,9549
 edgecheck_tile,bench_window_start_ns,6420
-edgecheck_tile,cell_area_um2,7843.25
+edgecheck_tile,cell_area_um2,7844.39
 edgecheck_tile,core_area_um2,10861.8
 edgecheck_tile,die_area_um2,11316.7
 edgecheck_tile,excepted_endpoints,0
 edgecheck_tile,exceptions,2
-edgecheck_tile,hold_slack_ns,0.00981
+edgecheck_tile,hold_slack_ns,0.009801
 edgecheck_tile,period_ns,0.952
-edgecheck_tile,power_mw,8.33724
-edgecheck_tile,setup_slack_ns,0.021674
-edgecheck_tile,synth_cells,35570
+edgecheck_tile,power_mw,8.34209
+edgecheck_tile,setup_slack_ns,0.01037
+edgecheck_tile,synth_cells,35734
 edgecheck_tile,timed_endpoints,45682
-edgecheck_tile,wire_length_um,233326
+edgecheck_tile,wire_length_um,233585
