@@ -30,15 +30,38 @@ module ec_sd_edge_table
   logic [EDGE_SLOTS-1:0][BOUND_W-1:0]   slot_bound;
 
   // one gated bank a slot
+  // Each slot's registers feed three read ports that lie apart, so the slot has a gate beside each group: the
+  // motion words, the start angles and the identifier. The copies share one enable.
   for (genvar slot = 0; slot < EDGE_SLOTS; slot++) begin : g_slot
-    logic slot_clk;
+    logic slot_write;
+    logic motion_clk;
+    logic angles_clk;
+    logic identifier_clk;
 
-    ec_clock_gate u_gate (
+    assign slot_write = write_valid && write_slot == EDGE_SLOT_W'(slot);
+
+    ec_clock_gate u_motion_gate (
       .clk       (clk),
-      .enable    (write_valid && write_slot == EDGE_SLOT_W'(slot)),
+      .enable    (slot_write),
       .rst       (rst),
       .test_mode (test_mode),
-      .gated_clk (slot_clk)
+      .gated_clk (motion_clk)
+    );
+
+    ec_clock_gate u_angles_gate (
+      .clk       (clk),
+      .enable    (slot_write),
+      .rst       (rst),
+      .test_mode (test_mode),
+      .gated_clk (angles_clk)
+    );
+
+    ec_clock_gate u_identifier_gate (
+      .clk       (clk),
+      .enable    (slot_write),
+      .rst       (rst),
+      .test_mode (test_mode),
+      .gated_clk (identifier_clk)
     );
 
     logic [EDGE_ID_W-1:0] identifier_q;
@@ -46,11 +69,17 @@ module ec_sd_edge_table
     logic [POSE_W-1:0]    delta_q;
     logic [BOUND_W-1:0]   bound_q;
 
-    always_ff @(posedge slot_clk) begin
-      identifier_q <= write_identifier;
-      angles_q <= write_angles;
+    always_ff @(posedge motion_clk) begin
       delta_q <= write_delta;
       bound_q <= write_bound;
+    end
+
+    always_ff @(posedge angles_clk) begin
+      angles_q <= write_angles;
+    end
+
+    always_ff @(posedge identifier_clk) begin
+      identifier_q <= write_identifier;
     end
 
     assign slot_identifier[slot] = identifier_q;
