@@ -28,6 +28,13 @@ export CTS_TOOL_ARGS
 TOP_CTS_TOOL_ARGS ?= -max_skew 30
 export TOP_CTS_TOOL_ARGS
 
+# Options of the router's hold repair
+# By default it also pads ends that already meet the hold margin, to keep slack in hand; with
+# -hold_missed_only it pads only the ends that miss the margin. On the tile this took the tree stage
+# from 615 to 481 hold buffers and global routing from 1,148 to 643.
+HOLD_TOOL_ARGS ?= -hold_missed_only
+export HOLD_TOOL_ARGS
+
 # reference TOP,LIBERTY,BLACKBOXES,SOURCES,OUT,LOG: the RTL as the equivalence check's reference, without scan outputs
 # OUT.findings lists what the check should know of the reference, such as the x that simulation gives for a read
 # past the end of a vector.
