@@ -3,7 +3,7 @@
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .PHONY: FORCE tile tile-synth tile-floorplan tile-pdn tile-gplace tile-scan tile-place tile-cts \
-	tile-grt tile-route tile-eco tile-fill tile-function-eco tile-1.0 tile-final tile-views tile-check tile-check-fault tile-equivalence \
+	tile-grt tile-route tile-eco tile-leakage tile-fill tile-final tile-views tile-check tile-check-fault tile-equivalence \
 	tile-final-equivalence tile-final-equivalence-fault tile-excerpts tile-pictures
 
 include tools/tools.mk
@@ -48,18 +48,7 @@ export TILE_RESULTS := $(TILE_DIR)
 export TILE_NETLIST := $(TILE_DIR)/1_synth.v
 export TILE_SDC
 
-tile: tile-final tile-views tile-check tile-1.0 $(TILE_DIR)/eco/1_synth.v
-
-# Release 1.0's RTL
-# The tile's layout is the released one, built from the RTL of release 1.0, and the functional ECO below brings it
-# to the present RTL. That RTL is the present one with flow/eco/release_1_0_rtl.patch taken back.
-TILE_RTL_1_0_DIR := $(TILE_DIR)/rtl_1_0
-TILE_RTL_1_0 := $(addprefix $(TILE_RTL_1_0_DIR)/,$(notdir $(TILE_RTL)))
-
-$(TILE_RTL_1_0) &: $(TILE_RTL) flow/eco/release_1_0_rtl.patch
-	@rm -rf $(TILE_RTL_1_0_DIR) && mkdir -p $(TILE_RTL_1_0_DIR)
-	@cp $(TILE_RTL) $(TILE_RTL_1_0_DIR)/
-	cd $(TILE_RTL_1_0_DIR) && patch -R -p2 --quiet --no-backup-if-mismatch < $(abspath flow/eco/release_1_0_rtl.patch)
+tile: tile-final tile-views tile-check
 
 # Synthesis
 # list_file FILE,WORDS: a list that is rewritten only when its words change
@@ -67,9 +56,9 @@ list_file = mkdir -p $(dir $(1)) && printf '%s\n' $(2) > $(1).new && \
 	if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 
 $(TILE_DIR)/rtl.f: FORCE
-	@$(call list_file,$@,$(TILE_RTL_1_0))
+	@$(call list_file,$@,$(TILE_RTL))
 
-$(TILE_DIR)/stamps/1_synth: $(TILE_DIR)/rtl.f $(TILE_RTL_1_0) tools/synth.tcl $(TILE_SDC) FORCE
+$(TILE_DIR)/stamps/1_synth: $(TILE_DIR)/rtl.f $(TILE_RTL) tools/synth.tcl $(TILE_SDC) FORCE
 	@$(call stamp,$(LIBS_SLOW) $(SYNTH_THREADS))
 
 $(TILE_DIR)/1_synth.v: $(TILE_DIR)/stamps/1_synth
@@ -79,21 +68,6 @@ $(TILE_DIR)/1_synth.v: $(TILE_DIR)/stamps/1_synth
 		$(TILE_DIR)/logs/1_synth.log,$(TILE_DIR)/1_synth_stages,$(TILE_DIR)/1_synth_reference.v)
 
 tile-synth: $(TILE_DIR)/1_synth.v
-
-# The present RTL's synthesis, which sign-off takes as the tile's synthesized netlist after the functional ECO
-TILE_ECO := $(TILE_DIR)/eco
-
-$(TILE_ECO)/rtl.f: FORCE
-	@$(call list_file,$@,$(TILE_RTL))
-
-$(TILE_DIR)/stamps/1_synth_eco: $(TILE_ECO)/rtl.f $(TILE_RTL) tools/synth.tcl $(TILE_SDC) FORCE
-	@$(call stamp,$(LIBS_SLOW) $(SYNTH_THREADS))
-
-$(TILE_ECO)/1_synth.v: $(TILE_DIR)/stamps/1_synth_eco
-	@mkdir -p $(TILE_ECO)/logs $(TILE_ECO)/reports
-	@echo "synthesis: $(TILE) at the present RTL"
-	@$(call synthesize,$(TILE),$(TILE_ECO)/rtl.f,$(LIBS_SLOW),,$(TILE_SDC),$@,$(TILE_ECO)/reports,\
-		$(TILE_ECO)/logs/1_synth.log,$(TILE_ECO)/1_synth_stages,$(TILE_ECO)/1_synth_reference.v)
 
 # Equivalence of the synthesized netlist with the RTL
 TILE_EQUIV := $(TILE_DIR)/equivalence
@@ -118,7 +92,6 @@ tile-equivalence: $(TILE_EQUIV)/report.json
 # Equivalence of a level's final netlist with its RTL
 # final_equivalence (tools/tools.mk) holds shift off and takes the scan outputs, which layout rewires, off both sides.
 
-# The final netlist is release 1.0's with the functional ECO, proved against the present RTL with every x matched.
 TILE_FINAL_EQUIV := $(TILE_DIR)/final_equivalence
 TILE_FINAL_X ?= matched
 TILE_FINAL_HINTS ?=
@@ -162,7 +135,8 @@ $(eval $(call tile_stage,7_cts,$(TILE_DIR)/6_place.odb,clock))
 $(eval $(call tile_stage,8_grt,$(TILE_DIR)/7_cts.odb,global_route))
 $(eval $(call tile_stage,9_route,$(TILE_DIR)/8_grt.odb,route))
 $(eval $(call tile_stage,10_eco,$(TILE_DIR)/9_route.odb,eco))
-$(eval $(call tile_stage,11_fill,$(TILE_DIR)/10_eco.odb,fill))
+$(eval $(call tile_stage,11_leakage,$(TILE_DIR)/10_eco.odb,leakage))
+$(eval $(call tile_stage,12_fill,$(TILE_DIR)/11_leakage.odb,fill))
 
 tile-floorplan: $(TILE_DIR)/2_floorplan.odb
 tile-pdn: $(TILE_DIR)/3_pdn.odb
@@ -173,47 +147,18 @@ tile-cts: $(TILE_DIR)/7_cts.odb
 tile-grt: $(TILE_DIR)/8_grt.odb
 tile-route: $(TILE_DIR)/9_route.odb
 tile-eco: $(TILE_DIR)/10_eco.odb
-tile-fill: $(TILE_DIR)/11_fill.odb
-
-# Functional ECO on the released layout
-# The points are found on release 1.0's final netlist. Three sessions patch and legalize, route the touched nets with
-# every other wire held, and read the joined design back as the stage.
-$(TILE_ECO)/select_points.tcl: $(TILE_DIR)/release_1_0/final.v flow/eco/select_patch.py
-	@mkdir -p $(@D)
-	python3 flow/eco/select_patch.py $< --lef $(CELL_LEFS) --lib $(LIBS_SLOW) --out $@ | tee $(TILE_ECO)/select_points.log
-
-TILE_ECO_FLOW := flow/tile/function_eco.tcl flow/tile/eco_route.tcl flow/tile/eco_join.tcl flow/eco/splice_routes.py
-
-$(TILE_DIR)/stamps/12_eco: $(TILE_DIR)/11_fill.odb $(TILE_ECO)/select_points.tcl $(TILE_ECO_FLOW) $(TILE_FLOW) $(TILE_SDC) FORCE
-	@$(call stamp,$(LAYOUT_THREADS))
-
-$(TILE_DIR)/12_eco.odb: $(TILE_DIR)/stamps/12_eco
-	@mkdir -p $(TILE_DIR)/logs
-	@echo "layout: 12_eco"
-	@TILE_ECO_POINTS=$(TILE_ECO)/select_points.tcl $(call layout,flow/tile/function_eco.tcl,$(TILE_DIR)/logs/12_eco_patch.log)
-	@$(call layout,flow/tile/eco_route.tcl,$(TILE_DIR)/logs/12_eco_route.log)
-	python3 flow/eco/splice_routes.py $(TILE_ECO)/placed.def $(TILE_ECO)/routed_scratch.def \
-		--nets $(TILE_ECO)/route_nets.txt --out $(TILE_ECO)/routed.def
-	@$(call layout,flow/tile/eco_join.tcl,$(TILE_DIR)/logs/12_eco_join.log)
-
-tile-function-eco: $(TILE_DIR)/12_eco.odb
+tile-leakage: $(TILE_DIR)/11_leakage.odb
+tile-fill: $(TILE_DIR)/12_fill.odb
 
 # Results
-# final_results STAGE,FOLDER: a stage's DEF, netlist, parasitics, abstract and chain lengths
-define final_results
-$(TILE_DIR)/stamps/final_$(1): $(TILE_DIR)/$(1).odb flow/tile/final.tcl $(TILE_FLOW) FORCE
-	@$$(call stamp,$(LAYOUT_THREADS) $(2))
+$(TILE_DIR)/stamps/12_final: $(TILE_DIR)/12_fill.odb flow/tile/final.tcl $(TILE_FLOW) FORCE
+	@$(call stamp,$(LAYOUT_THREADS))
 
-$(addprefix $(2)/,final.def final.v final.spef $(TILE).lef reports/scan_lengths.txt) &: $(TILE_DIR)/stamps/final_$(1)
-	@mkdir -p $(2)
-	@echo "layout: results of $(1)"
-	@TILE_FINAL_STAGE=$(1) TILE_FINAL_DIR=$(2) $$(call layout,flow/tile/final.tcl,$(TILE_DIR)/logs/final_$(1).log)
-endef
-
-TILE_RELEASE_1_0 := $(TILE_DIR)/release_1_0
-$(eval $(call final_results,11_fill,$(TILE_RELEASE_1_0)))
-$(eval $(call final_results,12_eco,$(TILE_DIR)))
 TILE_FINAL := $(addprefix $(TILE_DIR)/,final.def final.v final.spef $(TILE).lef reports/scan_lengths.txt)
+
+$(TILE_FINAL) &: $(TILE_DIR)/stamps/12_final
+	@echo "layout: 12_final"
+	@$(call layout,flow/tile/final.tcl,$(TILE_DIR)/logs/12_final.log)
 
 # gds_merge LAYOUT,TOP,LEFS,GDS,OUT,LOG[,EMPTY]
 gds_merge = klayout -zz -r flow/lib/gds_merge.py -rd tech=$(KLAYOUT_TECH) -rd lefs="$(3)" -rd gds="$(4)" \
@@ -224,18 +169,13 @@ $(TILE_DIR)/final.gds: $(TILE_DIR)/final.def flow/lib/gds_merge.py
 	@echo "gds: $@"
 	@$(call gds_merge,$<,$(TILE),$(TILE_GDS_LEFS),$(CELL_GDS),$@,$(TILE_DIR)/logs/12_gds.log)
 
-$(TILE_RELEASE_1_0)/final.gds: $(TILE_RELEASE_1_0)/final.def flow/lib/gds_merge.py
-	@echo "gds: $@"
-	@$(call gds_merge,$<,$(TILE),$(TILE_GDS_LEFS),$(CELL_GDS),$@,$(TILE_DIR)/logs/11_gds.log)
-
 tile-final: $(TILE_FINAL) $(TILE_DIR)/final.gds
 
 # Hand-off views
-# Each corner's timing view is written in a session of its own, from the final parasitics. Release 1.0's views are
-# made the same way from its own stage, for the engine top's layout stages, which were built on them.
+# Each corner's timing view is written in a session of its own, from the final parasitics.
 VIEW_CORNERS := slow typical fast
 TILE_VIEW_OUT := $(TILE_DIR)/views
-.PRECIOUS: $(TILE_DIR)/stamps/view_% $(TILE_DIR)/stamps/view_1_0_% $(TILE_RELEASE_1_0)/views/$(TILE)_%.lib
+.PRECIOUS: $(TILE_DIR)/stamps/view_%
 view_libs = $(LIBS_$(shell echo $(1) | tr a-z A-Z))
 
 $(TILE_DIR)/stamps/view_%: $(TILE_DIR)/final.spef flow/tile/views.tcl flow/tile/settings.tcl $(TILE_SDC) FORCE
@@ -243,19 +183,7 @@ $(TILE_DIR)/stamps/view_%: $(TILE_DIR)/final.spef flow/tile/views.tcl flow/tile/
 
 $(TILE_VIEW_OUT)/$(TILE)_%.lib: $(TILE_DIR)/stamps/view_%
 	@echo "layout: timing view $*"
-	@TILE_FINAL_STAGE=12_eco TILE_FINAL_DIR=$(TILE_DIR) VIEW_CORNER=$* VIEW_LIBS="$(call view_libs,$*)" \
-		$(call layout,flow/tile/views.tcl,$(TILE_DIR)/logs/12_view_$*.log)
-
-$(TILE_DIR)/stamps/view_1_0_%: $(TILE_RELEASE_1_0)/final.spef flow/tile/views.tcl flow/tile/settings.tcl $(TILE_SDC) FORCE
-	@$(call stamp,$(call view_libs,$*))
-
-$(TILE_RELEASE_1_0)/views/$(TILE)_%.lib: $(TILE_DIR)/stamps/view_1_0_%
-	@echo "layout: release 1.0 timing view $*"
-	@TILE_FINAL_STAGE=11_fill TILE_FINAL_DIR=$(TILE_RELEASE_1_0) VIEW_CORNER=$* VIEW_LIBS="$(call view_libs,$*)" \
-		$(call layout,flow/tile/views.tcl,$(TILE_DIR)/logs/11_view_$*.log)
-
-$(TILE_RELEASE_1_0)/$(TILE)_%.lib: $(TILE_RELEASE_1_0)/views/$(TILE)_%.lib
-	cp $< $@
+	@VIEW_CORNER=$* VIEW_LIBS="$(call view_libs,$*)" $(call layout,flow/tile/views.tcl,$(TILE_DIR)/logs/12_view_$*.log)
 
 $(TILE_VIEW_OUT)/$(TILE).gds: $(TILE_DIR)/final.gds
 $(TILE_VIEW_OUT)/$(TILE).lef: $(TILE_DIR)/$(TILE).lef
@@ -275,12 +203,8 @@ $(TILE_DIR)/$(TILE)_%.lib: $(TILE_VIEW_OUT)/$(TILE)_%.lib
 
 TILE_HANDOFF := $(addprefix $(TILE_VIEW_OUT)/$(TILE),.gds .lef .v .spef .sdc .func.sdc .shift.sdc) \
 	$(foreach corner,$(VIEW_CORNERS),$(TILE_VIEW_OUT)/$(TILE)_$(corner).lib $(TILE_DIR)/$(TILE)_$(corner).lib)
-TILE_VIEWS_1_0 := $(TILE_RELEASE_1_0)/$(TILE).lef $(foreach corner,$(VIEW_CORNERS),$(TILE_RELEASE_1_0)/$(TILE)_$(corner).lib)
 
 tile-views: $(TILE_HANDOFF)
-
-# Release 1.0's layout, views and GDS, which stay buildable as intermediate results
-tile-1.0: $(addprefix $(TILE_RELEASE_1_0)/,final.def final.v final.spef final.gds) $(TILE_VIEWS_1_0)
 
 # Pictures of the placed and the final tile
 $(TILE_DIR)/reports/%.png: $(TILE_DIR)/%.def flow/tile/picture.tcl
@@ -288,13 +212,7 @@ $(TILE_DIR)/reports/%.png: $(TILE_DIR)/%.def flow/tile/picture.tcl
 	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ \
 		openroad -exit -no_init -no_splash flow/tile/picture.tcl > $(TILE_DIR)/logs/picture_$*.log 2>&1
 
-# The functional ECO's new cells and rerouted nets, highlighted over the cells around them
-$(TILE_DIR)/reports/eco.png: $(TILE_DIR)/final.def $(TILE_ECO)/route_nets.txt flow/tile/eco_picture.tcl
-	@echo "picture: $@"
-	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_NETS=$(TILE_ECO)/route_nets.txt PICTURE_PNG=$@ \
-		openroad -gui -exit -no_init -no_splash flow/tile/eco_picture.tcl > $(TILE_DIR)/logs/picture_eco.log 2>&1
-
-tile-pictures: $(TILE_DIR)/reports/6_place.png $(TILE_DIR)/reports/final.png $(TILE_DIR)/reports/eco.png
+tile-pictures: $(TILE_DIR)/reports/6_place.png $(TILE_DIR)/reports/final.png
 
 # Summary lines of the tile's logs
 tile-excerpts: tile-final

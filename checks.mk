@@ -65,10 +65,11 @@ early-top: $(TOP_DIR)/4_place.odb
 # pending list doesn't name. The self-test feeds it a report with a setup miss and one violation.
 flow-gate-tile: $(TILE_DIR)/final.def
 	python3 flow/check/flow_gate.py edgecheck_tile $(TILE_DIR)/reports/10_eco.txt $(TILE_DIR)/reports/10_eco.drc
-	python3 flow/check/flow_gate.py edgecheck_tile $(TILE_DIR)/reports/12_eco.txt $(TILE_DIR)/eco/route.drc
+	python3 flow/check/flow_gate.py edgecheck_tile $(TILE_DIR)/reports/11_leakage.txt $(TILE_DIR)/reports/10_eco.drc
 
 flow-gate-top: $(TOP_DIR)/final.def
 	python3 flow/check/flow_gate.py edgecheck $(TOP_DIR)/reports/8_eco.txt $(TOP_DIR)/reports/8_eco.drc
+	python3 flow/check/flow_gate.py edgecheck $(TOP_DIR)/reports/9_leakage.txt $(TOP_DIR)/reports/8_eco.drc
 
 flow-gate-selftest:
 	@mkdir -p $(BUILD)/flow_gate
@@ -87,7 +88,7 @@ ci:
 	$(MAKE) test
 	$(MAKE) tile tile-check-fault flow-gate-tile flow-gate-selftest early-tile gate-tile tile-final-equivalence \
 		tile-final-equivalence-fault
-	$(MAKE) top top-check-fault top-tile-timing-selftest flow-gate-top early-top gate-top top-final-equivalence top-final-equivalence-fault \
+	$(MAKE) top top-check-fault flow-gate-top early-top gate-top top-final-equivalence top-final-equivalence-fault \
 		own-checks-netlist power-sources-check-fault ir-maps-selftest flat-selftest
 
 # Whole sign-off: both levels rebuilt to GDS, each level's whole run in every mode at every corner (the tile's first,

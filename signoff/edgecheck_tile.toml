@@ -5,17 +5,10 @@ design = "designs/edgecheck_tile.json"
 [vars]
 build = "build"
 
-# The layout is release 1.0's with a functional ECO, so the synthesized netlist is the present RTL's.
 [files]
-synth = "$build/edgecheck_tile/eco/1_synth.v"
+synth = "$build/edgecheck_tile/1_synth.v"
 def = "$build/edgecheck_tile/final.def"
 gds = "$build/edgecheck_tile/final.gds"
-
-# Functional ECO of the node buffer's select: only the new gates are placed, and every other cell and wire stays
-# where release 1.0 put it. Fill that gives way to the new gates is not counted here.
-[frozen]
-start = "$build/edgecheck_tile/release_1_0/final.def"
-keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
 
 [[mode]]
 name = "func"

@@ -9,6 +9,11 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # The platform takes clock wires at 51 ohm/um, where the tree will run on M5 at 19.
 set_wire_rc -clock -layer $clock_wire_layer
 
+# One threshold for the whole tree
+# The builder sized most leaf buffers up to SLVT while the rest stayed LVT, so a tree balanced at SS came apart at
+# FF, and hold repair paid for it. With SLVT barred while the tree is built, every branch scales alike.
+set_dont_use $clock_barred_cells
+
 # Gated branches first
 # Built in one pass, the tree reached the first gate 145 ps after the pin, spent about 110 ps behind the widest gates
 # (the kinematics datapath and the test units, 1,188 and 888 registers) and was 252 ps long. Built first with the
@@ -21,7 +26,9 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 clock_tree_synthesis -clk_nets $gated_nets -buf_list $clock_buffers -root_buf $clock_gated_root_buffer \
     {*}$::env(CTS_TOOL_ARGS)
-clock_tree_synthesis -clk_nets core_clk -buf_list $clock_buffers -root_buf $clock_root_buffer {*}$::env(CTS_TOOL_ARGS)
+clock_tree_synthesis -clk_nets core_clk -buf_list $clock_buffers -root_buf $clock_root_buffer \
+    {*}$::env(CTS_TOOL_ARGS)
+unset_dont_use $clock_barred_cells
 
 # Port delays now count from the tree's mean arrival, which the SDC finds from the wires at hand.
 estimate_parasitics -placement
@@ -29,7 +36,7 @@ set ::clock_tree_built 1
 read_sdc $::env(TILE_SDC)
 
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin_placed {*}$::env(HOLD_TOOL_ARGS)
 detailed_placement
 check_placement
 estimate_parasitics -placement

@@ -10,7 +10,7 @@ read_sdc $::env(TILE_SDC)
 
 global_route -start_incremental
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$::env(HOLD_TOOL_ARGS)
 detailed_placement
 global_route -end_incremental
 detailed_route -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer $top_routing_layer \

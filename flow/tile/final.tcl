@@ -1,10 +1,8 @@
 # Tile results: DEF, netlist, parasitics, LEF abstract and chain lengths
 
 source [file join [file dirname [info script]] setup.tcl]
-# The released layout's results go to a folder of their own, from the stage before the functional ECO.
-set stage $::env(TILE_FINAL_STAGE)
-set out $::env(TILE_FINAL_DIR)
-load_stage $results $stage
+set out $results
+load_stage $results 12_fill
 source [file join $platform setRC.tcl]
 
 write_def [file join $out final.def]

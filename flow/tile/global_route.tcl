@@ -15,7 +15,7 @@ read_sdc $::env(TILE_SDC)
 global_route -start_incremental
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin_placed {*}$::env(HOLD_TOOL_ARGS)
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

@@ -34,7 +34,12 @@ set clock_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUF
 set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_gated_root_buffer BUFx16f_ASAP7_75t_L
 set clock_wire_layer M5
+set clock_barred_cells {BUF*_ASAP7_75t_SL INV*_ASAP7_75t_SL}
 set hold_margin 5
+# On estimated wires, at the tree and global-route stages, repair pads only the ends under 2 ps. The routed ECO
+# then holds every end to 5 ps on extracted wires. With 5 ps at all three the tile took 644 hold buffers, with 2 ps
+# 515, and the routed ECO added 12.
+set hold_margin_placed 2
 
 # Routing
 set signal_layers M2-M6
@@ -49,3 +54,8 @@ set fill_cells {
     DECAPx10_ASAP7_75t_SL DECAPx6_ASAP7_75t_SL DECAPx4_ASAP7_75t_SL DECAPx2_ASAP7_75t_SL
     DECAPx1_ASAP7_75t_SL FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
 }
+
+# Leakage recovery
+# SLVT cells with this much setup slack (ps) are tried as LVT, while the worst setup slack stays at the floor or above.
+set leakage_guard 15
+set leakage_setup_floor 20

@@ -8,8 +8,8 @@ set corner $::env(VIEW_CORNER)
 foreach lib $::env(VIEW_LIBS) {
     read_liberty $lib
 }
-set out $::env(TILE_FINAL_DIR)
-read_db [file join $results $::env(TILE_FINAL_STAGE).odb]
+set out $results
+read_db [file join $results 12_fill.odb]
 read_spef [file join $out final.spef]
 
 # The top's own cells drive the pins, so the view counts no driving cell into its arcs.

@@ -186,9 +186,14 @@ foreach iterm [net_loads $spine_net] {
 # Gated nets are built first. The spine's tree then counts the time behind each gate, which balances the gated
 # registers against the free ones.
 set tree_cells {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+# The builder sized most leaves up to SLVT while the trunk and the rest stayed LVT, so the balance made at SS did not
+# hold at FF. SLVT is barred while the trees are built, so every branch scales alike.
+set clock_barred_cells {BUF*_ASAP7_75t_SL INV*_ASAP7_75t_SL}
+set_dont_use $clock_barred_cells
 clock_tree_synthesis -clk_nets $gated_nets -buf_list $tree_cells -root_buf BUFx8_ASAP7_75t_L {*}$::env(TOP_CTS_TOOL_ARGS)
 clock_tree_synthesis -clk_nets [list [$spine_net getName] [[[$block findBTerm pclk] getNet] getName]] \
   -buf_list $tree_cells -root_buf BUFx12f_ASAP7_75t_L {*}$::env(TOP_CTS_TOOL_ARGS)
+unset_dont_use $clock_barred_cells
 
 # SRAM clocks onto the register tree
 # Each SRAM takes a leaf buffer of its own beside its clock pin, fed from the net above the leaf of the free
@@ -231,7 +236,7 @@ estimate_parasitics -placement
 # routing.
 repair_design
 repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 5 {*}$::env(HOLD_TOOL_ARGS)
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -121,7 +121,7 @@ set flat_output_offset_ps 45
 global_route -start_incremental
 repair_timing -setup -setup_margin 0
 set_output_delay {*}$core_reference -min [expr {-$flat_output_offset_ps}] $core_outputs
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 5 {*}$::env(HOLD_TOOL_ARGS)
 set_output_delay {*}$core_reference -min 0 $core_outputs
 detailed_placement
 check_placement -verbose

@@ -2,7 +2,7 @@
 
 set corners slow
 source flow/top/setup.tcl
-read_db $top_out/8_eco.odb
+read_db $top_out/9_leakage.odb
 
 # Both thresholds' fillers, since a gap beside an SLVT cell takes its implant.
 filler_placement {
@@ -14,5 +14,5 @@ filler_placement {
 global_connect
 check_placement -verbose
 
-write_db $top_out/9_fill.odb
-write_def $top_out/9_fill.def
+write_db $top_out/10_fill.odb
+write_def $top_out/10_fill.def

@@ -3,7 +3,7 @@
 set corners slow
 source flow/top/setup.tcl
 source flow/lib/scan.tcl
-read_db $top_out/10_tile.odb
+read_db $top_out/10_fill.odb
 source $platform/setRC.tcl
 
 write_def $top_out/final.def

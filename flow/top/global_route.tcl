@@ -25,7 +25,7 @@ set_propagated_clock [all_clocks]
 # limit asks for, which took 31,000 buffers and overflowed the spine. Placement has already met the limits.
 global_route -start_incremental
 repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 5 {*}$::env(HOLD_TOOL_ARGS)
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -verbose -congestion_report_file $top_out/reports/6_grt_congestion_repaired.rpt

@@ -1,6 +1,6 @@
 # Engine top (edgecheck): spine synthesis with the tiles as black boxes, then the layout stages
 
-.PHONY: top top-synth top-floorplan top-pdn top-place top-cts top-grt top-route top-eco top-fill top-tile-timing top-tile-timing-selftest top-final top-views \
+.PHONY: top top-synth top-floorplan top-pdn top-place top-cts top-grt top-route top-eco top-leakage top-fill top-final top-views \
 	top-final-equivalence top-final-equivalence-fault top-check top-check-fault top-picture top-final-picture top-bumps top-placeholder top-clock-report \
 	top-congestion-map
 
@@ -11,22 +11,15 @@ export TOP_OUT := $(TOP_DIR)
 
 # Tile views
 # The tile flow writes its abstract and timing views under build/edgecheck_tile. Until it has, the top takes a
-# stand-in of the planned size, made from the tile's port list. The top's layout stages up to routing were built on
-# release 1.0's tile, whose views the tile flow writes under release_1_0; its routed ECO, its results and
-# sign-off take the present tile's views.
+# stand-in of the planned size, made from the tile's port list.
 TILE_VIEW_DIR := $(BUILD)/edgecheck_tile
 TILE_VIEWS := $(addprefix $(TILE_VIEW_DIR)/edgecheck_tile,.lef _slow.lib _fast.lib _typical.lib)
-TILE_LAYOUT_VIEWS := $(addprefix $(TILE_VIEW_DIR)/release_1_0/edgecheck_tile,.lef _slow.lib _fast.lib _typical.lib)
-ifeq ($(words $(wildcard $(TILE_VIEWS) $(TILE_LAYOUT_VIEWS))),8)
+ifeq ($(words $(wildcard $(TILE_VIEWS))),4)
 export TOP_TILE_LEF := $(word 1,$(TILE_VIEWS))
 export TOP_TILE_LIB_SLOW := $(word 2,$(TILE_VIEWS))
 export TOP_TILE_LIB_FAST := $(word 3,$(TILE_VIEWS))
 export TOP_TILE_LIB_TYPICAL := $(word 4,$(TILE_VIEWS))
 TOP_TILE_VIEWS := $(TILE_VIEWS)
-TOP_TILE_LAYOUT_VIEWS := $(TILE_LAYOUT_VIEWS)
-TOP_TILE_LAYOUT_LIB_SLOW := $(word 2,$(TILE_LAYOUT_VIEWS))
-tile_layout_views = TOP_TILE_LEF=$(word 1,$(TILE_LAYOUT_VIEWS)) TOP_TILE_LIB_SLOW=$(word 2,$(TILE_LAYOUT_VIEWS)) \
-	TOP_TILE_LIB_FAST=$(word 3,$(TILE_LAYOUT_VIEWS)) TOP_TILE_LIB_TYPICAL=$(word 4,$(TILE_LAYOUT_VIEWS))
 else
 PLACEHOLDER_DIR := $(TOP_SCRATCH)/placeholder
 export TOP_TILE_LEF := $(PLACEHOLDER_DIR)/edgecheck_tile.lef
@@ -34,9 +27,6 @@ export TOP_TILE_LIB_SLOW := $(PLACEHOLDER_DIR)/edgecheck_tile.lib
 export TOP_TILE_LIB_FAST := $(PLACEHOLDER_DIR)/edgecheck_tile.lib
 export TOP_TILE_LIB_TYPICAL := $(PLACEHOLDER_DIR)/edgecheck_tile.lib
 TOP_TILE_VIEWS := $(TOP_TILE_LEF)
-TOP_TILE_LAYOUT_VIEWS := $(TOP_TILE_LEF)
-TOP_TILE_LAYOUT_LIB_SLOW := $(TOP_TILE_LIB_SLOW)
-tile_layout_views :=
 
 $(TOP_TILE_LEF): flow/top/tile_placeholder.py rtl/edgecheck_tile.sv rtl/edgecheck_pkg.sv
 	python3 flow/top/tile_placeholder.py --rtl rtl --out $(PLACEHOLDER_DIR)
@@ -57,12 +47,12 @@ $(TOP_DIR)/rtl.f: FORCE
 	@printf '%s\n' $(TOP_RTL) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(TOP_DIR)/stamps/1_synth: $(TOP_DIR)/rtl.f $(TOP_RTL) tools/synth.tcl $(TOP_SDC) $(TOP_TILE_LAYOUT_VIEWS) FORCE
+$(TOP_DIR)/stamps/1_synth: $(TOP_DIR)/rtl.f $(TOP_RTL) tools/synth.tcl $(TOP_SDC) $(TOP_TILE_VIEWS) FORCE
 	@$(call stamp,$(LIBS_SLOW) $(SYNTH_THREADS) stages)
 
 $(TOP_DIR)/1_synth.v: $(TOP_DIR)/stamps/1_synth
 	@mkdir -p $(TOP_DIR)/logs $(TOP_DIR)/reports
-	$(call synthesize,$(TOP),$(TOP_DIR)/rtl.f,$(LIBS_SLOW) $(TOP_MACRO_LIBS) $(TOP_TILE_LAYOUT_LIB_SLOW),edgecheck_tile,$(TOP_SDC),$@,$(TOP_DIR)/reports,$(TOP_DIR)/logs/1_synth.log,$(TOP_DIR)/1_synth_stages,$(TOP_DIR)/1_synth_reference.v)
+	$(call synthesize,$(TOP),$(TOP_DIR)/rtl.f,$(LIBS_SLOW) $(TOP_MACRO_LIBS) $(TOP_TILE_LIB_SLOW),edgecheck_tile,$(TOP_SDC),$@,$(TOP_DIR)/reports,$(TOP_DIR)/logs/1_synth.log,$(TOP_DIR)/1_synth_stages,$(TOP_DIR)/1_synth_reference.v)
 
 top-synth: $(TOP_DIR)/1_synth.v
 
@@ -93,33 +83,25 @@ $(TOP_FAULT_EQUIV)/run/report.json: $(TOP_FAULT_NETLIST) $(TOP_DIR)/1_synth.v
 		core_clk pclk,off,matched,$(TOP_DIR)/1_synth_stages)
 
 # Layout stages
-# top_stage NAME,PREVIOUS,SCRIPT,TILE_VIEWS[,VIEW_ENVIRONMENT]
+# top_stage NAME,PREVIOUS,SCRIPT
 define top_stage
-$(TOP_DIR)/stamps/$(1): $(2) flow/top/$(3).tcl $(TOP_FLOW) $(TOP_SDC) $(4) FORCE
+$(TOP_DIR)/stamps/$(1): $(2) flow/top/$(3).tcl $(TOP_FLOW) $(TOP_SDC) $(TOP_TILE_VIEWS) FORCE
 	@$$(call stamp,$(LAYOUT_THREADS) $(TOP_CTS_TOOL_ARGS))
 
 $(TOP_DIR)/$(1).odb: $(TOP_DIR)/stamps/$(1)
 	@mkdir -p $(TOP_DIR)/logs
-	$(5) $$(call layout,flow/top/$(3).tcl,$(TOP_DIR)/logs/$(1).log)
+	$$(call layout,flow/top/$(3).tcl,$(TOP_DIR)/logs/$(1).log)
 endef
 
-$(eval $(call top_stage,2_floorplan,$(TOP_DIR)/1_synth.v flow/top/pins.tcl flow/top/scan_swap.tcl flow/top/scan_clock.tcl,floorplan,$(TOP_TILE_LAYOUT_VIEWS),$(tile_layout_views)))
-$(eval $(call top_stage,3_pdn,$(TOP_DIR)/2_floorplan.odb,pdn,$(TOP_TILE_LAYOUT_VIEWS),$(tile_layout_views)))
-$(eval $(call top_stage,4_place,$(TOP_DIR)/3_pdn.odb flow/top/scan.tcl flow/top/scan_clock.tcl,place,$(TOP_TILE_LAYOUT_VIEWS),$(tile_layout_views)))
-$(eval $(call top_stage,5_cts,$(TOP_DIR)/4_place.odb,clock,$(TOP_TILE_LAYOUT_VIEWS),$(tile_layout_views)))
-$(eval $(call top_stage,6_grt,$(TOP_DIR)/5_cts.odb,global_route,$(TOP_TILE_LAYOUT_VIEWS),$(tile_layout_views)))
-$(eval $(call top_stage,7_route,$(TOP_DIR)/6_grt.odb,route,$(TOP_TILE_LAYOUT_VIEWS),$(tile_layout_views)))
-
-# The routed ECO stays on release 1.0's tile unless the present tile's views make a path fail in 10_tile.
-TOP_ECO_VIEWS ?= layout
-ifeq ($(TOP_ECO_VIEWS),present)
-$(eval $(call top_stage,8_eco,$(TOP_DIR)/7_route.odb,eco,$(TOP_TILE_VIEWS)))
-$(eval $(call top_stage,9_fill,$(TOP_DIR)/8_eco.odb,fill,$(TOP_TILE_VIEWS)))
-else
-$(eval $(call top_stage,8_eco,$(TOP_DIR)/7_route.odb,eco,$(TOP_TILE_LAYOUT_VIEWS),$(tile_layout_views)))
-$(eval $(call top_stage,9_fill,$(TOP_DIR)/8_eco.odb,fill,$(TOP_TILE_LAYOUT_VIEWS),$(tile_layout_views)))
-endif
-$(eval $(call top_stage,10_tile,$(TOP_DIR)/9_fill.odb,tile_timing,$(TOP_TILE_VIEWS)))
+$(eval $(call top_stage,2_floorplan,$(TOP_DIR)/1_synth.v flow/top/pins.tcl flow/top/scan_swap.tcl flow/top/scan_clock.tcl,floorplan))
+$(eval $(call top_stage,3_pdn,$(TOP_DIR)/2_floorplan.odb,pdn))
+$(eval $(call top_stage,4_place,$(TOP_DIR)/3_pdn.odb flow/top/scan.tcl flow/top/scan_clock.tcl,place))
+$(eval $(call top_stage,5_cts,$(TOP_DIR)/4_place.odb,clock))
+$(eval $(call top_stage,6_grt,$(TOP_DIR)/5_cts.odb,global_route))
+$(eval $(call top_stage,7_route,$(TOP_DIR)/6_grt.odb,route))
+$(eval $(call top_stage,8_eco,$(TOP_DIR)/7_route.odb,eco))
+$(eval $(call top_stage,9_leakage,$(TOP_DIR)/8_eco.odb,leakage))
+$(eval $(call top_stage,10_fill,$(TOP_DIR)/9_leakage.odb,fill))
 
 top-floorplan: $(TOP_DIR)/2_floorplan.odb
 top-pdn: $(TOP_DIR)/3_pdn.odb
@@ -128,23 +110,16 @@ top-cts: $(TOP_DIR)/5_cts.odb
 top-grt: $(TOP_DIR)/6_grt.odb
 top-route: $(TOP_DIR)/7_route.odb
 top-eco: $(TOP_DIR)/8_eco.odb
-top-fill: $(TOP_DIR)/9_fill.odb
-top-tile-timing: $(TOP_DIR)/10_tile.odb
+top-leakage: $(TOP_DIR)/9_leakage.odb
+top-fill: $(TOP_DIR)/10_fill.odb
 
-# The same stage asked for 200 ps of slack, which the top cannot give, so it must stop
-top-tile-timing-selftest: $(TOP_DIR)/9_fill.odb flow/top/tile_timing.tcl
-	@mkdir -p $(TOP_SCRATCH)/tile_timing
-	@ln -sf $(abspath $(TOP_DIR)/9_fill.odb) $(TOP_SCRATCH)/tile_timing/9_fill.odb
-	! TOP_OUT=$(TOP_SCRATCH)/tile_timing TILE_TIMING_MARGIN_PS=200 \
-		$(call layout,flow/top/tile_timing.tcl,$(TOP_SCRATCH)/tile_timing/run.log)
-	grep -q 'paths under 200 ps with the present tile views' $(TOP_SCRATCH)/tile_timing/run.log
 top: top-final top-views top-check top-picture top-final-picture top-bumps
 
 # Results
 # The GDS takes the kit's cells and the tile's own GDS. The SRAMs have no layout in the kit and stay empty cells.
 TILE_GDS := $(TILE_VIEW_DIR)/final.gds
 
-$(TOP_DIR)/stamps/final: $(TOP_DIR)/10_tile.odb flow/top/final.tcl flow/lib/scan.tcl $(TOP_FLOW) FORCE
+$(TOP_DIR)/stamps/final: $(TOP_DIR)/10_fill.odb flow/top/final.tcl flow/lib/scan.tcl $(TOP_FLOW) FORCE
 	@$(call stamp,$(LAYOUT_THREADS))
 
 TOP_FINAL := $(addprefix $(TOP_DIR)/,final.def final.v final.spef $(TOP).lef reports/scan_lengths.txt)

@@ -3,7 +3,7 @@
 # With several corners loaded, every view would take the slow corner's clock-to-output.
 set corners [list $::env(VIEW_CORNER)]
 source flow/top/setup.tcl
-read_db $top_out/10_tile.odb
+read_db $top_out/10_fill.odb
 read_spef $top_out/final.spef
 
 # A parent's own cells drive the pins, so the view counts no driving cell into its arcs.
