@@ -236,5 +236,6 @@ tile-check-fault: $(TILE_DIR)/6_place.odb
 -include flow/top/top.mk
 -include checks.mk
 -include flow/power/power.mk
+-include flow/power/census.mk
 -include flow/check/flat.mk
 -include flow/handoff/handoff.mk

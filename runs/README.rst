@@ -267,3 +267,12 @@ One row a run that decided something. WNS, TNS and hold are at SS from the flow'
      -
      -
      -
+   * - Power and area of release 1.1
+     - tile and top
+     - release 1.1 rebuilt from its commit; power, cells and hold buffers by class
+     - +10.4 / +13.5 (sign-off)
+     - 0
+     - +9.8 / +10.1 at FF (sign-off)
+     - 0
+     - 0
+     - 7,844 / 9,495
