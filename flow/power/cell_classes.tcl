@@ -120,6 +120,7 @@ set lockups 0
 set lockup_area 0.0
 set slvt_cells 0
 set slvt_area 0.0
+set slvt_clock {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
@@ -136,6 +137,7 @@ foreach inst [$block getInsts] {
     if {$class ni {physical sram tile} && [vt_class [$master getName]] eq "SLVT"} {
         incr slvt_cells
         set slvt_area [expr {$slvt_area + $area}]
+        if {$row eq "clock"} { lappend slvt_clock [$inst getName] }
     }
 }
 
@@ -176,5 +178,6 @@ puts $channel "SLVT share of the standard cells without physical-only cells"
 puts $channel [format "  by count %d of %d (%.1f%%), by area %.1f of %.1f um2 (%.1f%%)" \
     $slvt_cells $counted_cells [expr {100.0 * $slvt_cells / $counted_cells}] \
     $slvt_area $cell_area [expr {100.0 * $slvt_area / $cell_area}]]
+puts $channel "SLVT cells on the clock network: [llength $slvt_clock][expr {[llength $slvt_clock] ? " ([lindex $slvt_clock 0] and others)" : ""}]"
 close $channel
 puts "cell_classes: [format %.1f $cell_area] um2 in $counted_cells cells, sign-off [format %.1f $signoff_area] um2"

@@ -9,7 +9,7 @@ set ::clock_tree_built 1
 read_sdc $::env(TILE_SDC)
 
 global_route -start_incremental
-repair_timing -setup
+repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $hold_margin {*}$::env(HOLD_TOOL_ARGS)
 detailed_placement
 global_route -end_incremental

@@ -36,6 +36,9 @@ set clock_gated_root_buffer BUFx16f_ASAP7_75t_L
 set clock_wire_layer M5
 set clock_barred_cells {BUF*_ASAP7_75t_SL INV*_ASAP7_75t_SL}
 set hold_margin 5
+# Setup slack (ps) that the routed ECO keeps in hand, so that the leakage stage has some to spend and sign-off's own
+# extraction, which reads a few ps apart, still finds the tile's setup at or above release 1.1's +10.4 ps
+set eco_setup_margin 15
 # On estimated wires, at the tree and global-route stages, repair pads only the ends under 2 ps. The routed ECO
 # then holds every end to 5 ps on extracted wires. With 5 ps at all three the tile took 644 hold buffers, with 2 ps
 # 515, and the routed ECO added 12.

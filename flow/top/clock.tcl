@@ -1,5 +1,5 @@
-# Top clock: repeated core_clk trunk from the corner to the spine's centre, strip trunks to the tile pins, one
-# register tree for the spine, then timing repair
+# Top clock: repeated core_clk trunk from the corner to the spine's centre, one register tree for the spine and the
+# tile pins, then timing repair
 
 set corners {slow fast}
 source flow/top/setup.tcl
@@ -38,9 +38,6 @@ set macros [lsort -integer -index 0 [lmap inst [$block getInsts] {
   if {![string match fakeram_256x* [[$inst getMaster] getName]]} continue
   list [[$inst getBBox] xMin] [[$inst getBBox] xMax] $inst
 }]]
-# Strip trunks run 3 um from the tile rows, so that the branches reach the tile pins with short legs.
-set south_strip [expr {[um $spine_bottom] + 3.0}]
-set north_strip [expr {[um $spine_top] - 3.0}]
 
 # Logic columns of the macro row as {west east} in um, west to east
 set columns {}
@@ -131,42 +128,16 @@ set root [insert_buffer -buffer_cell $trunk_cell -net $net -location [list $root
   -buffer_name clock_root -net_name clock_root]
 set root_net [[$root findITerm Y] getNet]
 
-# Strip trunks to the tiles
-# The strips between the macro row and the tile rows each carry a trunk for their four tiles: a strip buffer at the
-# root's x, a repeater each way, and a branch buffer midway between two tile pins that drives both. Every tile pin
-# is then four stages and about 230 um from the root, which brings the tiles' flops, behind their own trees, level
-# with the spine's registers.
-foreach side {south north} strip_y [list $south_strip $north_strip] tiles {{0 1 2 3} {4 5 6 7}} {
-  set pins [lmap t $tiles { [$block findInst u_tile_$t] findITerm core_clk }]
-  insert_buffer -buffer_cell $trunk_cell -load_pins [pin_names $pins] -location [list $root_x $strip_y] \
-    -buffer_name clock_${side} -net_name clock_${side}
-  foreach half {west east} pair {{0 1} {2 3}} {
-    set branch_x [expr {([lindex $tile_x [lindex $pair 0]] + [lindex $tile_x [lindex $pair 1]]) / 2}]
-    set pair_pins [pin_names [lmap column $pair { lindex $pins $column }]]
-    insert_buffer -buffer_cell $trunk_cell -load_pins $pair_pins -location [list [expr {($root_x + $branch_x) / 2}] $strip_y] \
-      -buffer_name clock_${side}_${half} -net_name clock_${side}_${half}
-    insert_buffer -buffer_cell $trunk_cell -load_pins $pair_pins -location [list $branch_x $strip_y] \
-      -buffer_name clock_${side}_${half}_branch -net_name clock_${side}_${half}_branch
-  }
-}
-
 # Register root
-# Every other sink of the root, free registers, lockup latches and clock gates, goes under one buffer, so that a
-# single tree balances the whole spine.
-set loads [lmap iterm [net_loads $root_net] {
-  expr {[string match {clock_south*} [[$iterm getInst] getName]] || [string match {clock_north*} [[$iterm getInst] getName]] ? [continue] : $iterm}
-}]
+# Every sink of the root, tile clock pins included, goes under one buffer. The builder takes each tile pin as a sink
+# with the tile's own latency from its timing view, so that the tiles' flops, not their pins, balance with the
+# spine's registers. Hand-built strip trunks to the tile pins, with three delay buffers ahead of the register root,
+# had matched the tiles at SS alone: on the tile of release 1.2, whose tree is 40 ps longer, they left 4,524 hold
+# buffers on the link registers into the tiles at global routing, and this tree 8.
+set loads [net_loads $root_net]
 set spine_root [insert_buffer -buffer_cell $trunk_cell -load_pins [pin_names $loads] \
   -location [list [expr {$root_x + 1.0}] [expr {$spine_centre - 2.0}]] -buffer_name clock_spine -net_name clock_spine]
 set spine_net [[$spine_root findITerm Y] getNet]
-# Three slower buffers ahead of the register root bring the spine's registers level with the tiles' flops. Without
-# them, the tiles' flops came about 100 ps after the spine's at SS, and flat timing of the routed engine read
-# 169 ps of skew against the 120 ps limit; one such buffer left 108 to 129 ps.
-for {set stage 0} {$stage < 3} {incr stage} {
-  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [pin_names [list [$spine_root findITerm A]]] \
-    -location [list [expr {$root_x + 1.0}] [expr {$spine_centre - 4.0 - 2.0 * $stage}]] \
-    -buffer_name clock_spine_delay_$stage -net_name clock_spine_delay_$stage
-}
 
 foreach inst [$block getInsts] {
   if {[string match clock_* [$inst getName]]} { $inst setPlacementStatus PLACED }

@@ -118,8 +118,11 @@ for {set chain 0} {$chain < 16} {incr chain} {
 }
 set flat_output_offset_ps 45
 
+# Setup is mended by sizing alone, to 15 ps in hand. Allowed to buffer, the repair met a miss of -12.6 ps with a
+# single resize and then went on to keep slack in hand, put in 5,951 buffers, ripped up 3,687 routed nets and left
+# 6,384 router violations.
 global_route -start_incremental
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin 15 -skip_buffering
 set_output_delay {*}$core_reference -min [expr {-$flat_output_offset_ps}] $core_outputs
 repair_timing -hold -hold_margin 5 {*}$::env(HOLD_TOOL_ARGS)
 set_output_delay {*}$core_reference -min 0 $core_outputs
