@@ -54,18 +54,17 @@ proc scan_order {insts band_height} {
     return [lmap entry $ordered { lindex $entry 4 }]
 }
 
-# Moves the flop nearest a port to the end of the chain, or with start set to its head. The top times its scan
-# outputs against the stream budget, and a chain that ended across the tile took 60 ps more from the clock to the
-# pin than a result output. A chain that began across the tile took its scan input as far inside.
-proc scan_end_near {flops port {start 0}} {
+# Moves the flop nearest a port to the end of the chain. The top times its scan outputs against the
+# stream budget, and a chain that ended across the tile took 60 ps more from the clock to the pin than
+# a result output.
+proc scan_end_near {flops port} {
     set box [[[ord::get_db_block] findBTerm $port] getBBox]
     set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
     set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
     set best 0
     set nearest ""
     set index 0
-    set last [expr {$start ? [llength $flops] - 1 : [llength $flops]}]
-    foreach flop [lrange $flops 0 [expr {$last - 1}]] {
+    foreach flop $flops {
         lassign [$flop getLocation] x y
         set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
         if {$nearest eq "" || $distance < $nearest} {
@@ -74,9 +73,7 @@ proc scan_end_near {flops port {start 0}} {
         }
         incr index
     }
-    set rest [lreplace $flops $best $best]
-    if {$start} { return [concat [list [lindex $flops $best]] $rest] }
-    return [concat $rest [list [lindex $flops $best]]]
+    return [concat [lreplace $flops $best $best] [list [lindex $flops $best]]]
 }
 
 # Joins scan_in to the first flop's SI, each flop's QN to the next SI, and puts scan_out on the

@@ -18,7 +18,6 @@ set first 0
 foreach chain $scan_chains {
     lassign $chain scan_in scan_out
     set links [scan_end_near [lrange $flops $first [expr {$first + $length - 1}]] $scan_out]
-    set links [scan_end_near $links $scan_in 1]
     scan_stitch $scan_in $scan_out $links
     puts "scan chain $scan_in to $scan_out: [llength $links] flops"
     incr first $length
