@@ -2,7 +2,7 @@
 
 .PHONY: top top-synth top-floorplan top-pdn top-place top-cts top-grt top-route top-eco top-leakage top-fill top-final top-views \
 	top-final-equivalence top-final-equivalence-fault top-check top-check-fault top-picture top-final-picture top-bumps top-placeholder top-clock-report \
-	top-congestion-map
+	top-congestion-map top-routed-picture
 
 TOP := edgecheck
 TOP_DIR := $(BUILD)/$(TOP)
@@ -113,7 +113,7 @@ top-eco: $(TOP_DIR)/8_eco.odb
 top-leakage: $(TOP_DIR)/9_leakage.odb
 top-fill: $(TOP_DIR)/10_fill.odb
 
-top: top-final top-views top-check top-picture top-final-picture top-bumps
+top: top-final top-views top-check top-picture top-final-picture top-routed-picture top-bumps
 
 # Results
 # The GDS takes the kit's cells and the tile's own GDS. The SRAMs have no layout in the kit and stay empty cells.
@@ -202,6 +202,13 @@ $(TOP_DIR)/final.png: $(TOP_DIR)/final.def flow/top/picture.tcl
 		openroad -no_init -exit flow/top/picture.tcl > $(TOP_DIR)/logs/picture_final.log 2>&1
 
 top-final-picture: $(TOP_DIR)/final.png
+
+# The routed top with its tiles, SRAMs and spine cells drawn under the M6 and M7 wires
+$(TOP_DIR)/routed.png: $(TOP_DIR)/final.def flow/top/routed_picture.py
+	python3 flow/top/routed_picture.py $< --lef $(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+		$(PLATFORM_DIR)/lef/fakeram_256x128.lef $(TOP_TILE_LEF) --out $@
+
+top-routed-picture: $(TOP_DIR)/routed.png
 
 # Congestion map of global routing: the gcell edges over capacity, over the tiles and macros
 $(TOP_DIR)/congestion.png: $(TOP_DIR)/6_grt.odb flow/top/congestion_map.py
