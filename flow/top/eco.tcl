@@ -122,6 +122,33 @@ set flat_output_offset_ps 45
 # single resize and then went on to keep slack in hand, put in 5,951 buffers, ripped up 3,687 routed nets and left
 # 6,384 router violations.
 global_route -start_incremental
+
+# Strong clock buffers off the SRAMs' sides
+# The rails end at an SRAM's side, and a BUFx16f and a BUFx24 that the tree builder put one above the other against
+# a tree bank drew VSS down by 2.03% at the virus, against the top's 1.76%. A clock buffer of 16x or more that
+# stands within 2 um of an SRAM's side moves 3 um away from it, and its nets are routed again with the rest.
+set block [ord::get_db_block]
+set srams [lmap inst [$block getInsts] { expr {[string match fakeram* [[$inst getMaster] getName]] ? $inst : [continue]} }]
+set touch [ord::microns_to_dbu 2.0]
+set step [ord::microns_to_dbu 3.0]
+foreach inst [$block getInsts] {
+  if {![string match clkbuf* [$inst getName]] || ![regexp {x(16|24)} [[$inst getMaster] getName]]} continue
+  set box [$inst getBBox]
+  foreach sram $srams {
+    set side [$sram getBBox]
+    if {[$box yMax] <= [$side yMin] || [$box yMin] >= [$side yMax]} continue
+    if {abs([$box xMin] - [$side xMax]) < $touch} {
+      $inst setLocation [expr {[$box xMin] + $step}] [$box yMin]
+    } elseif {abs([$side xMin] - [$box xMax]) < $touch} {
+      $inst setLocation [expr {[$box xMin] - $step}] [$box yMin]
+    } else {
+      continue
+    }
+    puts "eco: [$inst getName] moved 3 um off [$sram getName]"
+    break
+  }
+}
+
 repair_timing -setup -setup_margin 15 -skip_buffering
 set_output_delay {*}$core_reference -min [expr {-$flat_output_offset_ps}] $core_outputs
 repair_timing -hold -hold_margin 5 {*}$::env(HOLD_TOOL_ARGS)
