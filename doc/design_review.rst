@@ -193,3 +193,83 @@ The tile's final-netlist proof after the walk change could settle only by lettin
      - low
      - All four selects are muxes over the twelve entries, and a tag past 11 reads zero. The released tile layout takes a functional ECO (record Tile functional ECO). The search of both levels, by the reference's findings and the lint, found no other read past the end of a vector.
      - the tile monitors' assertions ``a_request_tag`` and ``a_response_tag`` in every bench run (``tests/tile_ports/run.sh rtl``); both levels' final-netlist proofs with every x matched (``make tile-final-equivalence``, ``make top-final-equivalence``)
+
+Release 1.2
+-----------
+
+The changed clock plan of release 1.2 (every tree of LVT cells, the tile pins balanced as sinks with the tile's latency, three clock gates a slot in the edge table, and the hold-repair margins) was reviewed from the requirements and the changed plan alone. E2 is the RTL change that the plan asked for; R1.2-1 to R1.2-12 are the review's failing cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E2
+     - One clock gate a slot clocks the edge table's 261 registers of that slot, spread over about 150 by 117 um, so its branch takes 120 to 160 ps and sets the depth of the spine's whole register tree (record Clock margins).
+     - medium
+     - Each slot has three gates behind the clock-gate wrapper with one enable, one beside each group of registers (motion words, start angles, identifier). The RTL freeze is declared again at that commit.
+     - every bench run that fills and reuses the edge table (``+test=reuse``, ``+test=workload`` and the rest of the locked bench); the top's final-netlist proof with every x matched (``make top-final-equivalence``); sign-off's gating checks on the 24 gates at SS and FF
+   * - R1.2-1
+     - With the tiles' flops balanced against the spine's registers, and the tile's tree 40 ps longer on LVT cells, the latest flop may come near 605 ps at SS and leave little of the 30 ps held back under 650 ps.
+     - high
+     - The flat insertion is measured on the release layouts at SS and FF, with and without the late derate, and the plan's table takes those figures.
+     - ``make flat-clock`` in the release run (record Release 1.2 sign-off)
+   * - R1.2-2
+     - The builder balances each tile pin to one latency at one corner, while the view's latency spans 210 to 260 ps at SS and 135 to 170 ps at FF, so a link register may miss hold at FF against a tile register at the early end.
+     - high
+     - The hold of every link-register path is timed flat at FF on extracted wires, and the census counts the hold buffers left on that class.
+     - ``make flat-timing`` at SS, TT and FF in both modes; ``make census`` (class "spine register to a tile input")
+   * - R1.2-3
+     - Paths across a tile pin have almost no common clock path, so 5% OCV on each side is not recovered by CRPR, and the top timed on the view cannot see the tile's part of it.
+     - medium
+     - Flat timing across the hierarchy applies the same derates and CRPR as each level's sign-off.
+     - ``make flat-timing``; ``make handoff-timing`` on sign-off's own extraction
+   * - R1.2-4
+     - In shift mode at FF the hop from a tile's last scan flop into the spine's next chain flop has no lockup latch, and its skew may now take either sign.
+     - high
+     - Flat timing covers shift mode at every corner, and the shift simulation runs every chain on the final netlists.
+     - ``make flat-timing`` (shift at SS, TT, FF); ``tests/scan_shift/run.sh`` in ``make own-checks-netlist``
+   * - R1.2-5
+     - The three gates of one slot stand apart, and an enable that meets two gates' checks and misses the third would write a slot in part.
+     - high
+     - The three gates share one enable in the RTL, which the netlist takes to each gate through buffers of its own, and every gate's clock-gating setup and hold is timed at SS and FF.
+     - sign-off's slack check (gating items at SS and FF) on the release layout; the top's final-netlist proof
+   * - R1.2-6
+     - Synthesis or the tree builder might merge the three gates back into one or clone them further, so the built tree would differ from the plan.
+     - medium
+     - The gates are instantiated through the wrapper in the RTL, which synthesis keeps, and the tree builder copies no integrated clock gate unless it is asked to.
+     - the top's final-netlist proof with every edge-table register matched; the count of slot gates in the final netlist (24)
+   * - R1.2-7
+     - Repair after the tree may bring SLVT cells back onto the clock network, which would undo the one-threshold balance.
+     - medium
+     - Repair leaves clock cells alone and the leakage stage never touches a clock path; the cell census counts SLVT cells on the clock network.
+     - ``make census`` ("SLVT cells on the clock network", 0 at both levels of the release)
+   * - R1.2-8
+     - LVT trees are slower, so clock slew, buffer count, clock power and the drop may all grow.
+     - medium
+     - Slew, power and drop are all measured again on the new trees.
+     - sign-off's clocks check (slew at TT), power and ir checks; ``make ir-maps`` and ``make flat-ir`` at 1.25 times the new virus
+   * - R1.2-9
+     - A 2 ps hold margin on estimated wires may leave many short scan paths failing after extraction, for the routed ECO to mend in a full die.
+     - medium
+     - The routed ECO pads to 5 ps on extracted wires and routes the touched nets again; its count is recorded.
+     - the tile's routed ECO report (hold buffers added, router violations 0); sign-off's hold at FF in both modes
+   * - R1.2-10
+     - A later change of the tile (a routed ECO, a grid change) moves its latency after the top's tree was balanced to the old view.
+     - medium
+     - The top's build takes the tile's final views as inputs, so any change of the tile rebuilds the top from synthesis on.
+     - the content stamps of ``make top``; ``make flat-timing`` and ``make flat-clock`` on the release layouts
+   * - R1.2-11
+     - The port registers' distance from the mean arrival is not measured at FF, where the balance made at SS may not hold.
+     - medium
+     - Sign-off measures the port-register window at SS, TT and FF in both modes at each level.
+     - sign-off's clocks check (``port_skew`` items)
+   * - R1.2-12
+     - The SRAM clock pins hang on the register tree, and FF hold into the macros rests on their models, while the MBIST simulation on the final netlist runs without delays.
+     - low
+     - Hold into and out of every SRAM is timed at FF by sign-off and flat. The MBIST simulation with delays was not run.
+     - sign-off's slack check; ``make flat-timing``; ``tests/mbist/run.sh`` on the final netlists (zero delay)

@@ -431,11 +431,15 @@ Crossings between core_clk and pclk are bounded by one core_clk period with set_
 Clocking
 --------
 
-core_clk enters at the southwest corner. A trunk runs north along the west edge to the spine and east along its centre line to a root midway between the outer tile pins, with a buffer about every 90 um, the ones on the way east in logic columns. A buffer drives 90 um of wire in about 30 ps at SS, against 22 to 25 ps for 45 um, since most of a stage's delay is in the buffer itself; spans of 160 um and more are slower again, because the wire then sets the time. From the root a trunk in each band, 3 um from its tile row, reaches that row's four tile pins through a repeater and a branch buffer each way, so every tile pin is four stages and about 230 um of wire from the root. The trunk buffers stand in the spine and along the west edge, not over the test-unit rows.
+core_clk enters at the southwest corner. A trunk runs north along the west edge to the spine and east along its centre line to a root midway between the outer tile pins, with a buffer about every 90 um, the ones on the way east in logic columns. A buffer drives 90 um of wire in about 30 ps at SS, against 22 to 25 ps for 45 um, since most of a stage's delay is in the buffer itself; spans of 160 um and more are slower again, because the wire then sets the time. The trunk buffers stand in the spine and along the west edge, not over the test-unit rows.
 
-Inside a tile the tree is built with a skew bound, in two passes. The branches behind the clock gates are built first, with 16x and 24x buffers, and the main tree then balances each gate by the delay behind it. Nearly every tile flop is gated, and the two widest gates (the kinematics datapath and the test units, about 1,000 registers each) set the depth: built in one pass their branches took about 110 ps and the tree 252 ps, and built first they take three levels and the tree 234 ps. The tile's latency behind its clock pin, which its timing view gives (about 215 ps at the pins' slew), must be matched by the band trunks, so that the tiles' flops arrive with the spine's registers.
+Every clock tree of the engine is built of LVT cells alone. The tree builder would otherwise size most leaf buffers up to SLVT while the cells above them stay LVT, and a tree balanced at SS then comes apart at FF, where the two thresholds speed up by different amounts. SLVT cells are barred while the trees are built and allowed again for repair.
 
-The spine's registers, clock gates and lockup latches hang on one register tree under the root, behind three slower buffers that bring them level with the tiles' flops. The gated branches are built first and the register tree then counts the time behind each gate, which balances gated registers against free ones. Each clock gate stands at the median of its registers. That does not keep the widest gated branches from setting the depth of the tree: the eight edge-table slot gates each clock 261 registers spread over most of the spine (about 150 by 117 um), their branches take 120 to 160 ps, and the tree reaches them 160 ps before its last register and pads the rest to match, with 134 buffers that drive a single load. The tree builder makes the gated branches of SLVT buffers, here and in the tile, while the trees above them are LVT, so a balance made at SS holds less well at FF. The SRAM clock pins hang on the register tree rather than on a macro tree of their own.
+Inside a tile the tree is built with a skew bound, in two passes. The branches behind the clock gates are built first, with 16x and 24x buffers, and the main tree then balances each gate by the delay behind it. Nearly every tile flop is gated, and the two widest gates (the kinematics datapath and the test units, about 1,000 registers each) set the depth: built in one pass their branches took about 110 ps and the tree 252 ps, and built first they take three levels. The tile's latency behind its clock pin, which its timing view gives as min_ and max_clock_tree_path, is 160 to 250 ps at SS and 100 to 155 ps at FF over the range of pin slews (release 1.2). The first tile built of LVT cells alone had a tree some 40 ps longer at SS than release 1.1's, and the release tile's is about 10 ps shorter, so the threshold class is not what sets the latency.
+
+The spine's registers, clock gates, lockup latches and the eight tile clock pins hang on one register tree under the root. The builder takes each tile pin as a sink with the tile's own latency from its view, so the tree balances the tiles' flops, not their pins, with the spine's registers, and a link register that launches into a tile does so with the flops that capture it. The gated branches are built first and the register tree then counts the time behind each gate, which balances gated registers against free ones. Each clock gate stands at the median of its registers. Each edge-table slot has three clock gates with one enable, one beside each group of its registers (the motion words, the start angles and the identifier), because a single gate for a slot's 261 registers, spread over about 150 by 117 um, made a branch of 120 to 160 ps that set the depth of the whole tree. The SRAM clock pins hang on the register tree rather than on a macro tree of their own.
+
+Hold repair pads only the paths that miss its margin. A repair that also kept slack in hand at paths that already met the margin more than doubled the tile's hold buffers. In the tile the margin is 2 ps on estimated wires at the tree and global-route stages and 5 ps on extracted wires at the routed ECO, which has the last word. The top keeps 5 ps at every stage, because 2 ps there saved buffers at the tree stage and lost them at global routing.
 
 .. list-table::
    :header-rows: 1
@@ -445,18 +449,18 @@ The spine's registers, clock gates and lockup latches hang on one register tree 
      - flat engine at SS
    * - insertion delay, clock pin to any flop
      - 650 ps, and 620 ps with the late derate to keep 30 ps in hand
-     - 534.8 ps, 571.9 ps with the late derate
+     - 558.4 ps, 597.0 ps with the late derate
    * - skew within a tile
      - 60 ps
-     - 25.9 ps
+     - 29.3 ps (24.0 ps at FF)
    * - skew across the engine
      - 120 ps
-     - 56.5 ps
+     - 60.7 ps (33.7 ps at FF)
    * - port registers from the mean arrival
      - 5% of the period (48 ps)
-     -
+     - 23.1 ps (top, SS), 11.0 ps (tile, FF)
 
-The figures are those of the run record Clock margins. The latest flop is now a spine register (the spine's registers span 482 to 535 ps, the tiles' 478 to 524 ps), so a further cut in the tiles' latency alone no longer lowers the insertion.
+The figures are those of record Release 1.2 sign-off, measured flat on the routed engine (``make flat-clock``). The latest flop is a tree bank's return register in the spine, 558.4 ps after the pin at SS and 597.0 ps with the late derate, 23 ps inside the 620 ps the plan aims for. The spine's registers now follow the tiles' flops, so the tile's latency and the top's path to its pin set the insertion together.
 
 Power
 -----
