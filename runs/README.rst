@@ -276,3 +276,30 @@ One row a run that decided something. WNS, TNS and hold are at SS from the flow'
      - 0
      - 0
      - 7,844 / 9,495
+   * - Release 1.2 sign-off
+     - tile
+     - GDS, whole sign-off with the release bars: PASS
+     - +22.6 (sign-off)
+     - 0
+     - +4.6 at FF (sign-off)
+     - 0
+     - 0
+     - 7,781
+   * - Release 1.2 sign-off
+     - top
+     - GDS, whole sign-off with the release bars: PASS
+     - +17.5 (sign-off)
+     - 0
+     - +4.9 at FF (sign-off)
+     - 0
+     - 0
+     - 9,104 (spine)
+   * - Release 1.2 sign-off
+     - engine, flat
+     - flat timing, clock at SS and FF, and drop; hand-off timing met at every corner in both modes
+     - +4.8 (+12.8 on the hand-off parasitics)
+     - 0
+     - +5.3 at FF (+4.6 on the hand-off parasitics)
+     -
+     -
+     -
