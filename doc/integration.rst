@@ -5,9 +5,9 @@ The engine (``edgecheck``) goes into the processor as one hard block. Inside it,
 
 ``make top`` builds the block's hand-off views under ``build/edgecheck/views``: the LEF abstract, the GDS, a Liberty view for each corner (SS, TT and FF), the netlist, the SPEF and the SDC of both modes. ``make handoff`` gathers both levels under ``build/handoff`` with a SPEF for each corner from sign-off's extraction, constraints that read without the project's helpers, and a manifest with each file's SHA-256. Ports, registers and word formats are in the interface document. The specification derives the sizes, budgets and shares that this document uses.
 
-The RTL is that of commit 45eef1d, which differs from release 1.0's (commit 88f08b8) only in the tile's node buffer and walk, whose selects now read zero for a tag past 11, a tag that never crosses the tile ports. The tile's layout is release 1.0's with a functional ECO of 11 cells (record Tile functional ECO), and the engine top's layout is release 1.0's. A tile's walk now goes depth first once its stored items and reads in flight reach the take limit, with a 64-entry item store, eight request credits and twelve tags (specification, section Tree walk). In the bench's workload run the engine makes about 23,300 sphere-box tests and 7,760 tree-bank reads per 1,000 cycles, against goals of 22,500 and 7,500 (record Workload cycles), and the release runs' bench read 23,551 and 7,839 in its measured window (record Release 1.0 sign-off). The three selects that could read past the end of their vector now pick existing words only, so the top's final-netlist proof no longer lets an x of the RTL take any value. On those terms the release's proof found the top's final netlist equivalent to its RTL.
+The RTL is that of commit 4ffe4bb, which differs from release 1.1's (commit 45eef1d) only in the spine's edge table, whose slots each have three clock gates with one enable. Both levels' layouts are new in release 1.2 (record Release 1.2 sign-off). A tile's walk now goes depth first once its stored items and reads in flight reach the take limit, with a 64-entry item store, eight request credits and twelve tags (specification, section Tree walk). In the bench's workload run the engine makes about 23,300 sphere-box tests and 7,760 tree-bank reads per 1,000 cycles, against goals of 22,500 and 7,500 (record Workload cycles), and the release runs' bench read 23,551 and 7,839 in its measured window (record Release 1.0 sign-off). The three selects that could read past the end of their vector now pick existing words only, so the top's final-netlist proof no longer lets an x of the RTL take any value. On those terms the release's proof found the top's final netlist equivalent to its RTL.
 
-Measured figures come from the release sign-off runs of both levels and the layouts they judged (record Release 1.0 sign-off, commit 3b34c55, and record Release 1.1 sign-off, commit 13bd9a8, which repeated every top figure) unless a table names another record. Against release 1.0, the tile's views moved in two places only: its minimum period at SS is 950.5 ps (940.9 ps before), against the 952 ps clock, and the setup arc of ``node_rsp_data[66]`` at SS grew by 1.35 ps. No other arc at any corner moved by 1 ps or more, and the abstract differs only in the order of its pins. Timed flat on the router's parasitics, the engine's setup at SS is now +1.5 ps, and on the hand-off parasitics +9.8 ps. Both levels' release sign-off runs read SIGNOFF PASS, and every one of the project's own checks that follow them passed, the hand-off timing of each level and of the engine flat included. Figures that rest on the SRAMs' abstract views, their typical-only Liberty or their assumed power are marked as estimates.
+Measured figures come from the release sign-off runs of both levels and the layouts they judged (record Release 1.2 sign-off, commit bcdf179) unless a table names another record. Release 1.2 rebuilt both levels: the tile's views moved with its new layout, and its outline grew from 106.38 to 106.65 um with the present RTL's netlist, which moved the top's outline and bump grid too. The tile's clock tree path behind core_clk is 160 to 203 ps (minimum) and 208 to 250 ps (maximum) at SS over the views' range of pin slews, 122 to 152 and 160 to 190 ps at TT, and 100 to 121 and 134 to 155 ps at FF, against 171 to 211 and 208 to 248 ps at SS in release 1.1. The tile draws 7.71 mW under the workload (8.34 mW before) and the engine 161.7 mW (167.6 mW). Timed flat on the router's parasitics, the engine's setup at SS is +4.8 ps, and on the hand-off parasitics +12.8 ps. Both levels' release sign-off runs read SIGNOFF PASS, and every one of the project's own checks that follow them passed, the hand-off timing of each level and of the engine flat included. Figures that rest on the SRAMs' abstract views, their typical-only Liberty or their assumed power are marked as estimates.
 
 Outline and pins
 ----------------
@@ -21,14 +21,14 @@ The block's origin is its south-west corner. The tile rows sit against the core'
      - value
      - source
    * - die
-     - 459.756 x 334.8 um (153,926 um2)
-     - LEF abstract, record Release 1.0 sign-off
+     - 461.322 x 335.34 um (154,700 um2)
+     - LEF abstract, record Release 1.2 sign-off
    * - spine height
      - 119.88 um
-     - top floorplan check, record Release 1.0 sign-off
+     - top floorplan check, record Release 1.2 sign-off
    * - tile
-     - 106.38 x 106.38 um (11,317 um2)
-     - tile LEF abstract, record Release 1.0 sign-off
+     - 106.65 x 106.65 um (11,374 um2)
+     - tile LEF abstract, record Release 1.2 sign-off
 
 The abstract obstructs every layer from M1 to M9 over the whole outline, so the processor routes nothing across the block. Inside the block, M8 and M9 carry power alone.
 
@@ -79,7 +79,7 @@ The full pin list with coordinates is in the LEF abstract. The top's layout flow
 Clocks
 ------
 
-core_clk enters at the south-west corner, which the specification puts next to the package's clock bump. A trunk with a buffer about every 90 um runs north along the west edge to the spine and east along its centre line to a root midway between the outer tile pins. From the root, band trunks of equal depth reach the eight tile pins, and one register tree carries every spine register, clock gate, lockup latch and SRAM clock pin. Each tile's own tree builds the branches behind its clock gates first and then balances the gates by the delay behind each. Three slower buffers ahead of the spine's register tree bring its registers level with the tiles' flops (record Clock margins). pclk enters on the west edge beside the resets and has a small tree of its own for the APB register file.
+core_clk enters at the south-west corner, which the specification puts next to the package's clock bump. A trunk with a buffer about every 90 um runs north along the west edge to the spine and east along its centre line to a root midway between the outer tile pins. One register tree under the root carries every spine register, clock gate, lockup latch, SRAM clock pin and the eight tile clock pins. The tree builder takes each tile pin as a sink with the tile's own latency from its timing view, so the tiles' flops arrive with the spine's registers. Each tile's own tree builds the branches behind its clock gates first and then balances the gates by the delay behind each. Every tree is of LVT cells. pclk enters on the west edge beside the resets and has a small tree of its own for the APB register file.
 
 Every port budget counts from the mean clock arrival at the engine's registers, so the clock's insertion delay inside the engine cancels. The processor must therefore deliver each clock to the neighbours' registers at the engine's mean arrival, not at the engine's pin. The Liberty views give the clock tree path behind ``core_clk`` and ``pclk`` (minimum and maximum) for the processor's tree to balance against.
 
@@ -91,29 +91,29 @@ Every port budget counts from the mean clock arrival at the engine's registers, 
      - limit
      - source
    * - core_clk mean arrival at the spine's registers
-     - 527.0 ps at SS, 397.9 ps at TT, 325.5 ps at FF
+     - 529.6 ps at SS, 400.6 ps at TT, 327.8 ps at FF
      -
-     - record Release 1.0 sign-off
+     - record Release 1.2 sign-off
    * - largest offset of a core_clk port register from that mean, SS
-     - 15.3 ps
+     - 23.1 ps
      - 47.6 ps (5% of the period)
-     - record Release 1.0 sign-off
+     - record Release 1.2 sign-off
    * - pclk mean arrival, SS
-     - 114.7 ps
+     - 128.4 ps
      -
-     - record Release 1.0 sign-off
+     - record Release 1.2 sign-off
    * - core_clk skew across the engine (spine and tiles timed flat), SS and FF
-     - 48.7 ps at SS, 59.9 ps at FF
+     - 60.7 ps at SS, 33.7 ps at FF
      - 120 ps
-     - record Release 1.0 sign-off
+     - record Release 1.2 sign-off
    * - core_clk skew within a tile, SS and FF
-     - 22.8 ps at SS, 24.8 ps at FF
+     - 29.3 ps at SS, 24.0 ps at FF
      - 60 ps
-     - record Release 1.0 sign-off
+     - record Release 1.2 sign-off
    * - largest insertion delay, clock pin to any flop, SS
-     - 555.5 ps, 595.2 ps with the late derate
+     - 558.4 ps, 597.0 ps with the late derate
      - 650 ps
-     - record Release 1.0 sign-off
+     - record Release 1.2 sign-off
 
 Port budgets
 ------------
@@ -156,7 +156,7 @@ Each budget is the share of the period that the processor uses outside the engin
      - held at 0
      - held at 1
 
-The release run met every budget in both modes at SS, TT and FF. Over all paths the worst setup slack was +13.5 ps (mission, SS) and the worst hold slack +10.1 ps (mission, FF), and shift had +0.70 ns of setup at SS (record Release 1.0 sign-off). Timed flat on the router's parasitics, with every tile linked from its own netlist, the engine has +2.6 ps of setup at SS and +10.2 ps of hold at FF in mission mode, and no failing path in either mode at any corner; on the hand-off parasitics it has +10.8 ps and +9.8 ps (record Release 1.0 sign-off). Timed flat, the mean clock arrival that the budgets count from takes in the tiles' flops, which at FF lie about 49 ps later than the spine's registers, so an output's hold budget then starts later. The top's ECO leaves every core_clk output 45 ps more hold than its budget asks, so the budgets hold with either reference: the ``verdict_data`` outputs have +74.6 ps alone and +38.9 ps flat at FF. Paths that touch an SRAM are estimates, because the SRAMs have a typical view only, derated by 10% each way for the corners.
+The release run met every budget in both modes at SS, TT and FF. Over all paths the worst setup slack was +17.5 ps (mission, SS) and the worst hold slack +4.9 ps (mission, FF), and shift had +0.77 ns of setup at SS (record Release 1.2 sign-off). Timed flat on the router's parasitics, with every tile linked from its own netlist, the engine has +4.8 ps of setup at SS and +5.3 ps of hold at FF in mission mode, and no failing path in either mode at any corner; on the hand-off parasitics it has +12.8 ps and +4.6 ps. Paths that touch an SRAM are estimates, because the SRAMs have a typical view only, derated by 10% each way for the corners.
 
 Every pin of the block is within the cells' slew limit of 0.32 ns. The top's routed ECO mends each net over it at its driver, with a stronger cell of the same function and, where that is not enough, a buffer halfway to the load (record Top slew ECO). In the release run the worst pin reads 0.301 ns at SS and 0.294 ns at FF (record Release 1.0 sign-off).
 
@@ -208,7 +208,7 @@ Supply
 
 The block has one supply pair, VDD and VSS, at 0.7 V nominal. Its pins are the M9 straps, 1.6 um wide and running the full height of the block, every 10 um for each net with the two nets 5 um apart. Below them the top's grid has M8 straps at the same pitch, M7 straps between the signal tracks, over the tiles as well, M5 and M6 straps in the spine and channels, and M1 and M2 rails. A tile's own grid ends in M6 pins, which the M7 straps take from above.
 
-The drop analysis assumes flip-chip bumps over the whole outline at a 50 um pitch, at (25 + 50i, 25 + 50j) um from the block's origin. A bump carries VDD where i + j is even and VSS where it is odd. Each bump is a 20 um square landing on M9 and feeds the grid where its own net's M9 straps cross the landing, two straps a bump and four points along each. The present outline holds 54 bumps (27 VDD and 27 VSS) with 216 feed points on each net. ``flow/power/bumps.py`` writes the feed list from the top's power grid (``make top-bumps``) into ``flow/power/edgecheck_sources.toml``, and every top build compares the committed list with a fresh one. If the processor's bumps do not land there, the drop figures below do not hold.
+The drop analysis assumes flip-chip bumps over the whole outline at a 50 um pitch, at (25 + 50i, 25 + 50j) um from the block's origin. A bump carries VDD where i + j is even and VSS where it is odd. Each bump is a 20 um square landing on M9 and feeds the grid where its own net's M9 straps cross the landing, two straps a bump and four points along each. The present outline holds 63 bumps (32 VDD and 31 VSS) with 256 feed points on VDD and 248 on VSS. ``flow/power/bumps.py`` writes the feed list from the top's power grid (``make top-bumps``) into ``flow/power/edgecheck_sources.toml``, and every top build compares the committed list with a fresh one. If the processor's bumps do not land there, the drop figures below do not hold.
 
 The specification holds every cell of the engine to 3% of the supply on each rail at 1.25 times the power virus, which is the bench's workload run. Its power section splits that limit between the engine's two levels, because their drops add: 2.2% for the top (bumps to tile pins and spine cells) and 0.8% for a tile (its pins to its cells). The engine's own share is therefore the whole 3%. The analysis takes the bumps as ideal sources, so the plan leaves no share for the package or the processor's grid.
 
@@ -219,19 +219,19 @@ The specification holds every cell of the engine to 3% of the supply on each rai
      - value
      - source
    * - static drop at 1.25 times the virus, every cell of the engine solved flat
-     - 2.032% (VDD), 1.729% (VSS); tile cells at most 1.288% (VDD) and 1.000% (VSS)
-     - record Release 1.0 sign-off, estimate
-   * - static drop of the top alone at 1.25 times the virus, each tile drawing 8.34 mW at its pins
-     - 1.872% (VDD), 1.843% (VSS), against the top's 2.2%
-     - record Release 1.0 sign-off, estimate
+     - 2.035% (VDD), 2.351% (VSS); tile cells at most 0.918% (VDD) and 0.869% (VSS)
+     - record Release 1.2 sign-off, estimate
+   * - static drop of the top alone at 1.25 times the virus, each tile drawing 7.71 mW at its pins
+     - 1.743% (VDD), 2.148% (VSS), against the top's 2.2%
+     - record Release 1.2 sign-off, estimate
    * - static drop of the tile alone at 1.25 times the virus, from ideal pins
-     - 0.283% (VDD), 0.294% (VSS), against the tile's 0.8%
-     - record Release 1.0 sign-off, estimate
+     - 0.288% (VDD), 0.279% (VSS), against the tile's 0.8%
+     - record Release 1.2 sign-off, estimate
    * - power under the workload, TT
-     - 167.5 mW, of which 148.7 mW in the eight tiles and the 14 SRAMs
-     - record Release 1.0 sign-off, estimate
+     - 161.7 mW, of which 143.7 mW in the eight tiles and the 14 SRAMs
+     - record Release 1.2 sign-off, estimate
 
-They are estimates because the SRAMs draw the specification's assumed power on top of their Liberty view (3 mW for a 256x128 macro and 2 mW for a 256x64, read every cycle). In the top's own drop analysis each tile draws 8.34 mW at its power pins, the tile's power in the workload's 3,000-cycle window (record Release 1.0 sign-off). The flat solve loads each tile copy's cells one by one with the tile run's power, scaled by that copy's own test count in the same window of the top's workload, so each copy draws its share of the engine's work. The flat solve leaves 0.97 points (VDD) and 1.27 points (VSS) of the 3% unused, which is headroom and not an allocation.
+They are estimates because the SRAMs draw the specification's assumed power on top of their Liberty view (3 mW for a 256x128 macro and 2 mW for a 256x64, read every cycle). In the top's own drop analysis each tile draws 7.71 mW at its power pins, the tile's power in the workload's 3,000-cycle window (record Release 1.2 sign-off). The flat solve loads each tile copy's cells one by one with the tile run's power, scaled by that copy's own test count in the same window of the top's workload, so each copy draws its share of the engine's work. The flat solve leaves 0.97 points (VDD) and 0.65 points (VSS) of the 3% unused, which is headroom and not an allocation.
 
 Resets
 ------
@@ -338,7 +338,7 @@ The top has 17 chains. Chain 2t + k (t = 0 to 7, k = 0 or 1) runs from ``scan_in
      - 1,966
      - 1,966
 
-The lengths are those of the release layouts (record Release 1.0 sign-off), with 159 lockup latches over the 16 core_clk chains, which add no shift cycle. The layout flows write each level's part on its final netlist, ``build/edgecheck/reports/scan_lengths.txt`` for the spine and ``build/edgecheck_tile/reports/scan_lengths.txt`` for the tile's two chains. The scan shift check shifted every chain of the release's final netlists with exactly these lengths, the odd core_clk chains inverting. No capture mode is timed, and no test patterns have been generated.
+The lengths are those of the release layouts (record Release 1.2 sign-off), with 173 lockup latches over the 16 core_clk chains, which add no shift cycle. The layout flows write each level's part on its final netlist, ``build/edgecheck/reports/scan_lengths.txt`` for the spine and ``build/edgecheck_tile/reports/scan_lengths.txt`` for the tile's two chains. The scan shift check shifted every chain of the release's final netlists with exactly these lengths, the odd core_clk chains inverting. No capture mode is timed, and no test patterns have been generated.
 
 Memory BIST
 -----------
