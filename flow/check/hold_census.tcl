@@ -9,7 +9,8 @@
 #
 # census_hold_buffers REPORT TSV writes the table to REPORT and one line a buffer to TSV. A chain through which no
 # path is found, or whose path cannot be classed, is counted under "not traced" and the table says how many; the
-# script fails if a class name is not one of those below, so a new kind of path is seen and not folded in.
+# script fails if a class name is not one of those below, so a new kind of path is seen and not folded in. It also
+# fails on a block without instances and when no chain at all is traced, as with constraints that time nothing.
 
 set census_classes {
     "spine register to a tile input"
@@ -106,9 +107,24 @@ proc census_class {start end} {
     return "not traced"
 }
 
+# Parasitics of another design would leave most nets unannotated with only a warning, so the file's design
+# name must be the block's.
+proc census_read_spef {path} {
+    set channel [open $path]
+    set design ""
+    for {set line 0} {$line < 20 && [gets $channel text] >= 0} {incr line} {
+        if {[regexp {^\*DESIGN\s+"([^"]*)"} $text -> design]} break
+    }
+    close $channel
+    set block [[ord::get_db_block] getName]
+    if {$design ne $block} { error "hold census: $path is of '$design', not of $block" }
+    read_spef $path
+}
+
 proc census_hold_buffers {report tsv} {
     global census_classes
     set block [ord::get_db_block]
+    if {![llength [$block getInsts]]} { error "hold census: [$block getName] holds no instances" }
     set holds {}
     foreach inst [$block getInsts] {
         if {[string match hold* [$inst getName]]} { lappend holds $inst }
@@ -190,5 +206,8 @@ proc census_hold_buffers {report tsv} {
     puts $channel [format "%-50s %8d %8d" total $total [llength $chains]]
     close $channel
     if {$sum != $total} { error "hold census: $sum buffers classed of $total" }
+    if {$total && [dict get $counts "not traced"] == $total} {
+        error "hold census: no hold path found through any of the $total buffers"
+    }
     return $total
 }

@@ -9,7 +9,7 @@ set ::clock_tree_built 1
 read_sdc $::env(TILE_SDC)
 source [file join $platform setRC.tcl]
 if {[info exists ::env(HOLD_SPEF)] && $::env(HOLD_SPEF) ne ""} {
-    read_spef $::env(HOLD_SPEF)
+    census_read_spef $::env(HOLD_SPEF)
 } else {
     set_wire_rc -clock -layer $clock_wire_layer
     estimate_parasitics -placement

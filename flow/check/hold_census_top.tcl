@@ -11,7 +11,7 @@ read_sdc constraints/edgecheck.func.sdc
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 if {[info exists ::env(HOLD_SPEF)] && $::env(HOLD_SPEF) ne ""} {
-    read_spef $::env(HOLD_SPEF)
+    census_read_spef $::env(HOLD_SPEF)
 } else {
     set_wire_rc -clock -layer M5
     estimate_parasitics -placement

@@ -2,7 +2,7 @@
 # Power is taken on the inputs of the level's sign-off power run (its parasitics, port file and activity), so that
 # a whole sign-off run, or a run of its power check alone, must stand in the folder named here.
 
-.PHONY: census tile-census top-census
+.PHONY: census tile-census top-census census-selftest
 
 CENSUS_RUN_TILE ?= $(BUILD)/signoff/edgecheck_tile
 CENSUS_RUN_TOP ?= $(BUILD)/signoff/edgecheck
@@ -37,3 +37,17 @@ top-census:
 		$(call macro_mw,signoff/edgecheck.toml) $(call macro_mw,signoff/edgecheck.limits.toml))
 
 census: tile-census top-census
+
+# Self-test
+# Each script must pass on both levels' stages and refuse copies with one bad input each, with its own message.
+# CI makes no sign-off power run, so the script writes small power inputs of its own from the same layouts.
+CENSUS_SELFTEST_DIR := $(BUILD)/census_selftest
+
+census-selftest: private LAYOUT_THREADS := 2
+census-selftest:
+	CENSUS_ROUTER='$(call layout,"$$1","$$2")' CENSUS_TT_LIBS="$(TT_LIBS)" \
+		CENSUS_MACRO_LIBS="$(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeram_256x128.lib" \
+		CENSUS_TILE_DIR=$(TILE_DIR) CENSUS_TILE_STAGE=$(CENSUS_TILE_STAGE) \
+		CENSUS_TOP_DIR=$(TOP_DIR) CENSUS_TOP_STAGE=$(CENSUS_TOP_STAGE) \
+		CENSUS_TOP_MACRO_MW="$(call macro_mw,signoff/edgecheck.toml) $(call macro_mw,signoff/edgecheck.limits.toml)" \
+		flow/power/census_selftest.sh $(CENSUS_SELFTEST_DIR)

@@ -50,6 +50,7 @@ foreach pin [get_pins -hierarchical *] {
     incr pins
     if {[lindex [get_property $pin activity] 2] ne "user"} { incr unannotated }
 }
+if {$pins && $unannotated == $pins} { fail "$activity gives activity to none of the $pins pins" }
 
 # Power of every instance
 set scene [sta::cmd_scene]
@@ -104,6 +105,7 @@ foreach inst [sta::network_leaf_instances] {
     set vt [vt_class $master]
     dict set groups $vt [expr {[dict get $groups $vt] + $leakage}]
 }
+if {![dict size $names]} { fail "$odb holds no instances" }
 set sum 0.0
 dict for {group watts} $groups { set sum [expr {$sum + $watts}] }
 if {abs($sum - $total) > 1e-9 * abs($total)} { fail "groups add up to $sum W, the instances to $total W" }
