@@ -239,3 +239,4 @@ tile-check-fault: $(TILE_DIR)/6_place.odb
 -include flow/power/census.mk
 -include flow/check/flat.mk
 -include flow/handoff/handoff.mk
+-include flow/eco/eco.mk

@@ -87,7 +87,7 @@ test: model-test bench-tile bench-top own-checks mutant-runs
 ci:
 	$(MAKE) test
 	$(MAKE) tile tile-check-fault flow-gate-tile flow-gate-selftest early-tile gate-tile tile-final-equivalence \
-		tile-final-equivalence-fault
+		tile-final-equivalence-fault base-layers-selftest
 	$(MAKE) top top-check-fault flow-gate-top early-top gate-top top-final-equivalence top-final-equivalence-fault \
 		own-checks-netlist power-sources-check-fault ir-maps-selftest flat-selftest census-selftest
 
