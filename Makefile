@@ -3,7 +3,7 @@
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .PHONY: FORCE tile tile-synth tile-floorplan tile-pdn tile-gplace tile-scan tile-place tile-cts \
-	tile-grt tile-route tile-eco tile-leakage tile-fill tile-final tile-views tile-check tile-check-fault tile-equivalence \
+	tile-grt tile-route tile-eco tile-leakage tile-fill tile-final tile-views tile-check tile-check-fault tile-spare-check-fault tile-equivalence \
 	tile-final-equivalence tile-final-equivalence-fault tile-excerpts tile-pictures
 
 include tools/tools.mk
@@ -219,19 +219,32 @@ tile-excerpts: tile-final
 	bash tools/excerpts.sh $(TILE_DIR) > tools/logs/edgecheck_tile.txt
 
 # Floorplan check
-# It judges the placed tile, and is seen to fail on a copy whose clock pin is moved off the south edge.
+# It judges the placed and the final tile, and is seen to fail on a copy whose clock pin is moved off the south edge
+# and on one without a spare group.
 TILE_CHECK = CHECK_DEF=$(1) openroad -exit -no_init -no_splash flow/check/tile_floorplan_check.tcl
 
-tile-check: $(TILE_DIR)/6_place.odb
+tile-check: $(TILE_DIR)/6_place.odb $(TILE_DIR)/final.def
 	$(call TILE_CHECK,$(TILE_DIR)/6_place.def) > $(TILE_DIR)/reports/floorplan_check.txt 2>&1 || \
 		{ grep FAIL $(TILE_DIR)/reports/floorplan_check.txt; exit 1; }
-	@grep -E 'FAIL|failed' $(TILE_DIR)/reports/floorplan_check.txt
+	@grep -E 'FAIL|failed|spares:' $(TILE_DIR)/reports/floorplan_check.txt
+	CHECK_FINAL=1 $(call TILE_CHECK,$(TILE_DIR)/final.def) > $(TILE_DIR)/reports/floorplan_check_final.txt 2>&1 || \
+		{ grep FAIL $(TILE_DIR)/reports/floorplan_check_final.txt; exit 1; }
+	@grep -E 'FAIL|failed|spares:' $(TILE_DIR)/reports/floorplan_check_final.txt
 
 tile-check-fault: $(TILE_DIR)/6_place.odb
 	awk '/^ *- core_clk \+ NET/ { pin = 1 } pin && /FIXED/ { sub(/FIXED \( [0-9]+ [0-9]+ \)/, "FIXED ( 0 5000 )"); pin = 0 } { print }' \
 		$(TILE_DIR)/6_place.def > $(TILE_DIR)/fault_moved_pin.def
 	! $(call TILE_CHECK,$(TILE_DIR)/fault_moved_pin.def) > $(TILE_DIR)/reports/floorplan_check_fault.txt 2>&1
 	grep FAIL $(TILE_DIR)/reports/floorplan_check_fault.txt
+
+# drop_spare_group DEF,OUT: a copy of a DEF without the components and tie nets of group g02
+drop_spare_group = awk '$$1 == "-" && index($$2, "spare_g02_") == 1 { skip = 1 } !skip { print } skip && /;[[:space:]]*$$/ { skip = 0 }' \
+	$(1) > $(2) && ! cmp -s $(1) $(2)
+
+tile-spare-check-fault: $(TILE_DIR)/final.def
+	$(call drop_spare_group,$(TILE_DIR)/final.def,$(TILE_DIR)/fault_no_spare_group.def)
+	! CHECK_FINAL=1 $(call TILE_CHECK,$(TILE_DIR)/fault_no_spare_group.def) > $(TILE_DIR)/reports/floorplan_check_spare_fault.txt 2>&1
+	grep 'FAIL.*g02 is missing' $(TILE_DIR)/reports/floorplan_check_spare_fault.txt
 
 -include flow/top/top.mk
 -include checks.mk

@@ -86,10 +86,11 @@ test: model-test bench-tile bench-top own-checks mutant-runs
 # The top is a second make, so that it reads the tile's own views, which the first one writes.
 ci:
 	$(MAKE) test
-	$(MAKE) tile tile-check-fault flow-gate-tile flow-gate-selftest early-tile gate-tile tile-final-equivalence \
-		tile-final-equivalence-fault base-layers-selftest
-	$(MAKE) top top-check-fault flow-gate-top early-top gate-top top-final-equivalence top-final-equivalence-fault \
-		own-checks-netlist power-sources-check-fault ir-maps-selftest flat-selftest census-selftest
+	$(MAKE) tile tile-check-fault tile-spare-check-fault flow-gate-tile flow-gate-selftest early-tile gate-tile \
+		tile-final-equivalence tile-final-equivalence-fault base-layers-selftest tile-metal-eco-selftest
+	$(MAKE) top top-check-fault top-spare-check-fault flow-gate-top early-top gate-top top-final-equivalence \
+		top-final-equivalence-fault own-checks-netlist power-sources-check-fault ir-maps-selftest flat-selftest \
+		census-selftest
 
 # Whole sign-off: both levels rebuilt to GDS, each level's whole run in every mode at every corner (the tile's first,
 # since the top reads its verdict), then the final-netlist proofs and the project's own scripts on the final results.

@@ -490,3 +490,125 @@ Test
 ----
 
 Scan flops replace the plain flops after the floorplan, and the chains are stitched by location after the first global placement, ordered first by clock gate. Every flop is scanned except the four flops of the two reset synchronisers. A tile has two chains. The top has 17: chain 2t + k runs from its input port through chain k of tile t and then through spine flops near that tile to its output port, with a lockup latch wherever it passes from one clock tree of the spine to another, and chain 16 holds the pclk register file. A tile's chain end thus drives a spine flop nearby, whose clock comes well before the tile's, and never a port across the die. ASAP7's scan flop has only an inverted output, so a chain may invert. Every clock gate takes test_mode as its test enable.
+
+Spare cells
+-----------
+
+Both levels carry groups of spare cells, so that a fix found after tape-out can be made in metal alone. A group is a small block of cells FIXED on legal sites in their rows' orientation, with every input tied low by the group's own TIELO cells and every output left open. One script places the groups for both levels in the floorplan stage, after the taps and before any placement. It finds the core, the rows, the macros with their halos, the taps, the endcaps and any placement blockage in the database, so it keeps working when the macros move.
+
+Mix
+~~~
+
+A group holds whole sets of the cells that metal-only ECOs usually need. Every cell is LVT at drive x1 or x2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind (name)
+     - cell
+     - in a set
+     - typical use
+   * - inv1, inv2
+     - INVx1_ASAP7_75t_L, INVx2_ASAP7_75t_L
+     - 2, 1
+     - a polarity fix, or a stronger inverter on a longer wire
+   * - buf2
+     - BUFx2_ASAP7_75t_L
+     - 2
+     - a split or rebuffered net (the kit has no BUFx1)
+   * - nand2, nor2
+     - NAND2x1_ASAP7_75t_L, NOR2x1_ASAP7_75t_L
+     - 2, 2
+     - gating a signal with an enable, or a synchronous reset on a spare flop
+   * - aoi21, oai21, aoi22, oai22
+     - AOI21x1, OAI21x1, AOI22x1, OAI22x1 (_ASAP7_75t_L)
+     - 1 each
+     - a term added to or taken from an existing function
+   * - mux, muxsel
+     - AO22x1_ASAP7_75t_L with INVx1_ASAP7_75t_L
+     - 1, 1
+     - a 2:1 mux
+   * - xor2
+     - XOR2x1_ASAP7_75t_L
+     - 1
+     - a compare, a parity bit or a polarity under control
+   * - sdfh
+     - SDFHx1_ASAP7_75t_L
+     - 2
+     - a state bit, such as a sticky flag or a pipeline stage
+   * - tielo, tiehi
+     - TIELOx1_ASAP7_75t_L, TIEHIx1_ASAP7_75t_L
+     - 1, 1
+     - the tie of the set's inputs, and a logic one for the ECO
+
+ASAP7 has no mux cell, so the set's 2:1 mux is an AO22x1 with an INVx1 on the select: with the select S on A1 and its inverse on B1, Y = S·A2 + S̄·B2. A set is 20 cells and 2.33 um2 (160 sites, 8.64 um of row). The tile's groups hold four sets and the top's one, as derived below.
+
+Distance bound
+~~~~~~~~~~~~~~
+
+An ECO that uses a spare adds two wires: one from the net that it taps to the spare's input, and one from the spare's output to the pin that it drives. We allow such an ECO 10% of the 0.952 ns period for those wires at SS, 47.6 ps a leg, and take the worst case of a drive-x1 cell driving each leg. The platform's wire estimate is 32.3 ohm and 0.173 fF a um. INVx1 at SS has an input capacitance of 0.60 fF and drives with about 5.06 kOhm (the slope of its rising delay table between 5.76 and 11.52 fF at 20 ps input slew), so a leg of length L (um) takes about
+
+   t(L) = 5.06 x 0.173 L + 0.0323 x 0.60 L + 0.0323 x 0.173 L² / 2 = 0.895 L + 0.0028 L² ps
+
+which reaches 47.6 ps at 46.4 um. We round down to D = 45 um, the largest Manhattan distance from any placeable site to the centre of the nearest group, at both levels. A 45 um leg takes 46.0 ps, and its output slew of about 100 ps is far inside the 320 ps limit.
+
+Grid and coverage
+~~~~~~~~~~~~~~~~~
+
+The groups start on a regular grid over the core, with as many columns and rows as a pitch of 40 um needs and each point at the centre of its cell. Within a cell of the grid no point lies more than 40 um from its centre, which leaves 5 um for moving the point to the nearest spot where the group fits. A point whose nearest spot is more than 10 um away stands over a tile or an SRAM and is dropped, as is one that lands within 20 um of a group already placed. Then every row is sampled on a 1 um grid, and while a sample lies more than D from every group, a group is added within 0.9 D of the farthest sample, at the spot that covers the most samples still too far.
+
+A group is made of lines no wider than 2.7 um, one a row, because the top's strips beside the tile rows hold only 3.24 um of sites between the tiles' halos and the endcaps. The top's 6 channels and 4 strips run the height of a tile (107.19 um), more than the 90 um that one group can cover along them, so each needs two groups of its own. The 5 um logic column between the vertex-table pairs is too narrow for a group, and takes the two groups beside it.
+
+Counts and area
+~~~~~~~~~~~~~~~
+
+About 1% of a level's cell area goes to spares, and never more than 2%. The tile's core needs 3 x 3 groups for D, so with the 78 um2 that 1% gives, a group holds 78 / 9 / 2.33 = 3.7, that is four sets. The top's count is set by its ten channels and strips, so its groups hold one set, the least that keeps the whole mix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - groups (grid, added)
+     - sets a group
+     - cells
+     - area (um2)
+     - share of the release 1.2 cell area
+     - farthest site from a group
+   * - tile
+     - 9 (9, 0)
+     - 4
+     - 720
+     - 84.0
+     - 1.08% of 7,780.9 um2
+     - 35.1 um
+   * - top
+     - 56 (34, 22)
+     - 1
+     - 1,120
+     - 130.6
+     - 1.43% of 9,104.4 um2
+     - 44.4 um
+
+The tile's outline counts the spares. The floorplan adds the area of the grid's groups to the synthesized area times 1.04 before it sizes the core at 68%: 7,111.6 um2 of cells and 84.0 um2 of spares give a core of 105.03 um and a die of 107.19 um (11,490 um2, against 106.65 um without spares). The top's die follows the tile and is 463.158 x 336.420 um (155,815 um2). Both stay inside the die-area goals of 11,664 and 167,164 um2. Sign-off reads the tile's cell area as 7,850.9 um2 with the spares.
+
+The figures are from a build of this change with LAYOUT_THREADS=4, ``make tile`` and then ``make top``.
+
+Names
+~~~~~
+
+Every spare instance is named spare_gNN_KIND_K, where NN is the group, KIND the kind of the table above and K counts that kind within the group (spare_g07_nand2_1, or spare_g07_tielo_2 for the TIELO of the group's second set). The tie net of set S is spare_gNN_lo_S. The floorplan writes each group's centre to reports/spares.txt of the level.
+
+Keeping spares out of the flow
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every spare and every tie net is dont_touch, which the database keeps through every stage, and the final stage of each level stops if one has lost it. Repair, sizing and hold repair leave them alone, leakage recovery skips every dont_touch cell, and the scan stitch of both levels skips the spares. A spare flop has its clock pin tied low, so the tree builder sees no clock on it and builds the trees as before. Repair warns that the tie nets hold many pins (RSZ-9918) and leaves them.
+
+Using a spare in an ECO
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO first clears dont_touch on the spares that it uses and on their tie nets, since the database refuses to connect a pin of a dont_touch cell. It takes the inputs that it needs off the tie net, leaves the other inputs tied, and takes a logic one from the group's TIEHI. A spare flop gets its clock in metal from the nearest leaf net of the clock tree, that is the output net of the nearest leaf buffer, in the same way as the top's SRAMs hang on the register tree, so that it arrives with the registers about it. ASAP7's scan flop has no reset pin, so a synchronous reset goes through a spare gate on D: D = data AND rst_n, built as a NAND2 and an inverter or as a NOR2 of the inverted data and the inverted reset. The flop's SE and SI stay on the tie net, so it stays off the chains and no chain length changes. It is then timed with the rest of the ECO at every corner.
+
+Checks
+~~~~~~
+
+Each level's floorplan check holds the spares on the placed and on the final layout. Every group of the floorplan's record must stand where it was put, FIXED, with exactly its mix and with every input on a tie net of its own group and no output connected. The spares must be at most 2% of the cell area, and every row site, sampled on a 1 um grid at each row's mid-height, within D of a group. A copy of the final DEF without group g02 must fail the check (``make tile-spare-check-fault`` and ``make top-spare-check-fault``). The census counts the spares as a class of their own, with their cells, area and leakage. Both final-netlist proofs match every key point with the spares in the netlist, since nothing reads their outputs.

@@ -1,6 +1,7 @@
-# Holds a placed tile DEF and the flow settings to the floorplan and scan targets
+# Holds a placed or final tile DEF and the flow settings to the floorplan, scan and spare-cell targets
 
 source [file join [file dirname [info script]] .. tile settings.tcl]
+source [file join [file dirname [info script]] .. lib spares.tcl]
 
 set failures 0
 proc verdict {ok text} {
@@ -67,7 +68,12 @@ foreach inst [$block getInsts] {
 }
 set utilisation [expr {100.0 * $cell_area / $core_area}]
 verdict [expr {$unplaced == 0}] "$unplaced cells unplaced"
-verdict [expr {abs($utilisation - 68.0) <= 2.0}] [format "utilisation %.1f%% of the core" $utilisation]
+# Repair and the tree add cells after placement, so the final layout's utilisation is printed, not judged.
+if {[info exists ::env(CHECK_FINAL)]} {
+    puts [format "utilisation %.1f%% of the core" $utilisation]
+} else {
+    verdict [expr {abs($utilisation - 68.0) <= 2.0}] [format "utilisation %.1f%% of the core" $utilisation]
+}
 
 # Threshold mix
 set cells [expr {$lvt_cells + $slvt_cells}]
@@ -125,6 +131,7 @@ set scan_masters [dict values $scan_twins]
 set plain_flops {}
 set scan_flops {}
 foreach inst [$block getInsts] {
+    if {[is_spare $inst]} continue
     set name [[$inst getMaster] getName]
     if {$name in $scan_masters || [string match SDFH* $name]} {
         lappend scan_flops $inst
@@ -221,6 +228,25 @@ foreach flop $scan_flops {
 }
 verdict [expr {$stray_enables == 0}] "$stray_enables scan flops with an enable other than scan_en"
 verdict [expr {$other_clocks == 0}] "$other_clocks scan flops off core_clk, so every chain keeps to one clock"
+
+# Spare cells
+# Every group of the floorplan's record where it was put, FIXED, of its mix and tied off, and every row site within
+# the distance bound of a group.
+set spares [spare_problems $block [file join [file dirname $::env(CHECK_DEF)] reports spares.txt]]
+lassign [dict get $spares summary] groups spare_area spare_share distance far_x far_y
+foreach {key text} {
+    groups "spare groups present"
+    placed "spare groups FIXED where the floorplan put them"
+    mix "spare groups of their mix"
+    ties "spare inputs on their group's tie nets, outputs open"
+    area "spare area at most 2% of the cell area"
+    coverage "every row site within the spare distance"
+} {
+    set problems [dict get $spares $key]
+    verdict [expr {![llength $problems]}] "$text [lrange $problems 0 4]"
+}
+puts [format "spares: %d groups, %.1f um2 (%.2f%%), farthest site %.1f um from a group at (%.1f, %.1f), bound %.1f um" \
+    $groups $spare_area $spare_share $distance $far_x $far_y $spare_distance]
 
 puts "$failures failed"
 if {$failures} {

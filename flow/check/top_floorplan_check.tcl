@@ -1,4 +1,4 @@
-# Floorplan targets of the placed top, read from its DEF
+# Floorplan and spare-cell targets of the placed or final top, read from its DEF
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 set def_file [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : "$::env(TOP_OUT)/4_place.def"}]
@@ -224,6 +224,25 @@ if {[dict exists $tiles 0] && [dict exists $tiles 4]} {
 puts [format "cells %.0f um2, macros %.0f um2, tiles %.0f um2; cells fill %.1f%% of the core outside tiles and macros, all of it %.1f%%" \
   $cell_area $macro_area $tile_area [expr {100.0 * $cell_area / $free_area}] \
   [expr {100.0 * ($cell_area + $macro_area + $tile_area) / $core_area}]]
+
+# Spare cells
+# Every group of the floorplan's record where it was put, FIXED, of its mix and tied off, and every row site of the
+# spine, channels and strips within the distance bound of a group.
+source [file join [file dirname [info script]] .. lib spares.tcl]
+set spares [spare_problems $block $::env(TOP_OUT)/reports/spares.txt]
+lassign [dict get $spares summary] groups spare_area spare_share distance far_x far_y
+foreach {key name} {
+    groups "spare groups present"
+    placed "spare groups FIXED where the floorplan put them"
+    mix "spare groups of their mix"
+    ties "spare inputs on their group's tie nets, outputs open"
+    area "spare area at most 2% of the cell area"
+    coverage "every row site within the spare distance"
+} {
+    verdict $name [dict get $spares $key]
+}
+puts [format "spares: %d groups, %.1f um2 (%.2f%%), farthest site %.1f um from a group at (%.1f, %.1f), bound %.1f um" \
+    $groups $spare_area $spare_share $distance $far_x $far_y $spare_distance]
 
 puts "top_floorplan_check: $checks checks, $failures failed ($def_file)"
 if {$failures} { exit 1 }

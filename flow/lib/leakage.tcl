@@ -65,7 +65,8 @@ proc try_batch {batch setup_floor hold_floor violations} {
 }
 
 # recover_leakage GUARD SETUP_FLOOR BATCH: swap SLVT cells with at least GUARD of setup slack (ps), most slack
-# first, keeping the worst setup slack at or above the floor, or where it was if lower, and hold where it was
+# first, keeping the worst setup slack at or above the floor, or where it was if lower, and hold where it was.
+# Cells under dont_touch, the spares among them, are left as they are.
 proc recover_leakage {guard setup_floor batch_size} {
   set setup_floor [expr {min([worst_slack -max], $setup_floor)}]
   set hold_floor [worst_slack -min]
@@ -73,6 +74,7 @@ proc recover_leakage {guard setup_floor batch_size} {
   set candidates {}
   set total 0
   foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isDoNotTouch]} continue
     set twin [lvt_twin [[$inst getMaster] getName]]
     if {$twin eq ""} continue
     incr total

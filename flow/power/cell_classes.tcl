@@ -1,6 +1,8 @@
 # Cells and cell area of a final layout by class
 # flow/power/power_groups.tcl sources this file for its procs alone.
 
+source [file join [file dirname [info script]] .. lib spares.tcl]
+
 proc fail {message} {
     puts "FAIL $message"
     exit 1
@@ -32,6 +34,7 @@ proc clock_tree {block} {
     foreach inst [$block getInsts] {
         set master [[$inst getMaster] getName]
         if {![is_register $master] && ![string match ICG* $master]} continue
+        if {[is_spare $inst]} continue
         set iterm [$inst findITerm CLK]
         if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
         set net [$iterm getNet]
@@ -71,7 +74,7 @@ proc clock_tree {block} {
     return $tree
 }
 
-# Class of an instance: tile, sram, physical, hold, lockup, register, clock or logic
+# Class of an instance: tile, sram, physical, spare, hold, lockup, register, clock or logic
 proc cell_class {inst tree} {
     set master [[$inst getMaster] getName]
     set name [$inst getName]
@@ -79,6 +82,7 @@ proc cell_class {inst tree} {
     if {[string match fakeram* $master]} { return sram }
     if {![regexp {_ASAP7_75t_(L|SL|R)$} $master]} { fail "$name: $master is of no class" }
     if {[regexp {^(TAPCELL|FILLER|DECAP)} $master]} { return physical }
+    if {[is_spare $inst]} { return spare }
     if {[string match hold* $name]} { return hold }
     if {[regexp {^(DHL|DLL)} $master] && [string match *lockup* $name]} { return lockup }
     if {[is_register $master]} { return register }
@@ -106,6 +110,7 @@ set rows {
     clock "clock tree"
     hold "hold buffers"
     logic "logic"
+    spare "spare cells"
     TAPCELL "tap cells"
     FILLER "fill cells"
     DECAP "decap cells"
@@ -143,7 +148,7 @@ foreach inst [$block getInsts] {
 
 set counted_cells 0
 set cell_area 0.0
-foreach row {register clock hold logic} {
+foreach row {register clock hold logic spare} {
     incr counted_cells [dict get $cells $row]
     set cell_area [expr {$cell_area + [dict get $areas $row]}]
 }
@@ -157,7 +162,7 @@ set channel [open $report w]
 puts $channel "Cells by class, [$block getName] ([file tail $odb])"
 puts $channel ""
 puts $channel [format "%-34s %8s %12s %8s" class cells "area um2" share]
-foreach row {register clock hold logic} {
+foreach row {register clock hold logic spare} {
     puts $channel [format "%-34s %8d %12.1f %7.1f%%" [dict get $rows $row] [dict get $cells $row] \
         [dict get $areas $row] [expr {100.0 * [dict get $areas $row] / $cell_area}]]
 }

@@ -55,12 +55,13 @@ if {$pins && $unannotated == $pins} { fail "$activity gives activity to none of 
 # Power of every instance
 set scene [sta::cmd_scene]
 set groups {clock 0.0 register_internal 0.0 register_switching 0.0 logic 0.0 hold 0.0
-    LVT 0.0 SLVT 0.0 RVT 0.0 sram 0.0 tile_nets 0.0}
+    LVT 0.0 SLVT 0.0 RVT 0.0 spare 0.0 sram 0.0 tile_nets 0.0}
 set masters {}
 set counts {}
 set macro_counts {}
 set registers {}
 set lockups 0
+set spare_cells 0
 set total 0.0
 set names {}
 foreach inst [sta::network_leaf_instances] {
@@ -86,6 +87,12 @@ foreach inst [sta::network_leaf_instances] {
         }
         physical {
             if {$dynamic != 0} { fail "physical-only cell [$db_inst getName] draws dynamic power" }
+        }
+        spare {
+            # Tied off, a spare draws leakage alone, which stays out of the threshold rows.
+            dict set groups spare [expr {[dict get $groups spare] + $instance_total}]
+            incr spare_cells
+            continue
         }
         sram {
             dict set groups sram [expr {[dict get $groups sram] + $instance_total}]
@@ -186,6 +193,7 @@ row $channel "register data" $register_data $level_total
 row $channel "combinational logic" [dict get $groups logic] $level_total
 row $channel "hold buffers" [dict get $groups hold] $level_total
 foreach vt {LVT SLVT RVT} { row $channel "leakage $vt" [dict get $groups $vt] $level_total }
+row $channel "spare cells, $spare_cells tied off" [dict get $groups spare] $level_total
 if {[dict exists $macro_counts fakeram_256x64] || [dict exists $macro_counts fakeram_256x128]} {
     row $channel "SRAMs, from their Liberty" [dict get $groups sram] $level_total
 }
@@ -206,7 +214,8 @@ puts $channel [format "Sign-off instance table: %.4f mW, %+.3f%% here; %d instan
 puts $channel "Pins without activity from the file: $unannotated of $pins."
 puts $channel "Register clock pins are the registers' internal power with every other register pin (D, SI, SE, Q, QN,"
 puts $channel "reset, set) at zero toggles and its duty kept. Register data is the rest of their internal power and"
-puts $channel "their switching power. The rows above the leakage rows hold no leakage."
+puts $channel "their switching power. The rows above the leakage rows hold no leakage, and the spare cells' row"
+puts $channel "holds their whole power, which is their leakage."
 if {$lockups} { puts $channel "The registers include $lockups scan lockup latches." }
 if {[dict get $groups sram] != 0} { puts $channel "The SRAM row holds their whole power, leakage included." }
 if {[dict size $configured]} {

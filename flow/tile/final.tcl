@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] setup.tcl]
 set out $results
 load_stage $results 12_fill
 source [file join $platform setRC.tcl]
+spare_dont_touch_held [ord::get_db_block]
 
 write_def [file join $out final.def]
 write_verilog [file join $out final.v]

@@ -26,8 +26,16 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 set row_height [ord::dbu_to_microns [[[ord::get_db] findMaster $tap_cell] getHeight]]
 set core_side [expr {ceil(sqrt($cell_area * $place_growth / $core_utilisation) / $row_height) * $row_height}]
+
+# Spares count towards the outline. Their grid follows the core, so the side is found again once with them.
+set spare_area 0.0
+for {set pass 0} {$pass < 2} {incr pass} {
+    lassign [spare_grid_size $core_side $core_side] columns rows
+    set spare_area [expr {$columns * $rows * [spare_sets_of [ord::get_db_block]] * [spare_set_area]}]
+    set core_side [expr {ceil(sqrt(($cell_area * $place_growth + $spare_area) / $core_utilisation) / $row_height) * $row_height}]
+}
 set die_side [expr {$core_side + 2 * $core_margin}]
-puts [format "die: cells %.1f um2, core %.3f um, die %.3f um" $cell_area $core_side $die_side]
+puts [format "die: cells %.1f um2, spares %.1f um2, core %.3f um, die %.3f um" $cell_area $spare_area $core_side $die_side]
 initialize_floorplan -site $site \
     -die_area [list 0 0 $die_side $die_side] \
     -core_area [list $core_margin $core_margin [expr {$core_margin + $core_side}] [expr {$core_margin + $core_side}]]
@@ -35,6 +43,9 @@ source [file join $platform openRoad make_tracks.tcl]
 
 # Taps
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell
+
+# Spares
+place_spares [file join $results reports spares.txt]
 
 # Pins
 # Every pin is on the spine-facing edge: the clock at the west end, then the controls, the

@@ -6,7 +6,7 @@ load_stage $results 4_gplace
 # Flops in chain order
 set flops {}
 foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] in [dict values $scan_twins]} {
+    if {[[$inst getMaster] getName] in [dict values $scan_twins] && ![is_spare $inst]} {
         lappend flops $inst
     }
 }

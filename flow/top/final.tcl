@@ -3,8 +3,10 @@
 set corners slow
 source flow/top/setup.tcl
 source flow/lib/scan.tcl
+source flow/lib/spares.tcl
 read_db $top_out/10_fill.odb
 source $platform/setRC.tcl
+spare_dont_touch_held [ord::get_db_block]
 
 write_def $top_out/final.def
 write_verilog $top_out/final.v

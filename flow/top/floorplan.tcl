@@ -146,6 +146,10 @@ foreach inst [$block getInsts] {
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
   -halo_width_x 1.08 -halo_width_y 0.54
 
+# Spares
+source flow/lib/spares.tcl
+place_spares $top_out/reports/spares.txt
+
 # Pins
 source flow/top/pins.tcl
 

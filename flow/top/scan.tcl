@@ -1,6 +1,7 @@
 # Spine scan chains, ordered by clock gate and then by location, ahead of each tile's own chains, and the pclk chain
 
 source flow/top/scan_clock.tcl
+source flow/lib/spares.tcl
 
 # Chain 2t + k starts at scan_in[2t + k], runs through tile t's chain k and then through spine flops near tile t to
 # scan_out[2t + k]. A spine flop, whose clock comes well ahead of the tile's, thus drives the port across the die,
@@ -14,7 +15,7 @@ set lockup [[ord::get_db] findMaster DLLx1_ASAP7_75t_L]
 set core_nets {}
 set apb_nets {}
 foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  if {![string match SDFH* [[$inst getMaster] getName]] || [is_spare $inst]} continue
   lassign [$inst getLocation] x y
   set net [[$inst findITerm CLK] getNet]
   set clock [clock_port [$inst findITerm CLK]]

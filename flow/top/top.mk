@@ -1,7 +1,7 @@
 # Engine top (edgecheck): spine synthesis with the tiles as black boxes, then the layout stages
 
 .PHONY: top top-synth top-floorplan top-pdn top-place top-cts top-grt top-route top-eco top-leakage top-fill top-final top-views \
-	top-final-equivalence top-final-equivalence-fault top-check top-check-fault top-picture top-final-picture top-bumps top-placeholder top-clock-report \
+	top-final-equivalence top-final-equivalence-fault top-check top-check-fault top-spare-check-fault top-picture top-final-picture top-bumps top-placeholder top-clock-report \
 	top-congestion-map top-routed-picture
 
 TOP := edgecheck
@@ -40,7 +40,7 @@ TOP_RTL ?= rtl/edgecheck_pkg.sv $(filter-out rtl/edgecheck_pkg.sv rtl/ec_tile_%,
 TOP_SDC := constraints/edgecheck.func.sdc
 TOP_SHIFT_SDC := constraints/edgecheck.shift.sdc
 TOP_MACRO_LIBS := $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeram_256x128.lib
-TOP_FLOW := flow/top/setup.tcl flow/top/report.tcl
+TOP_FLOW := flow/top/setup.tcl flow/top/report.tcl flow/lib/spares.tcl
 
 $(TOP_DIR)/rtl.f: FORCE
 	@mkdir -p $(@D)
@@ -167,9 +167,11 @@ $(TOP_DIR)/power_sources.toml: $(TOP_DIR)/3_pdn.odb flow/power/bumps.py
 
 top-bumps: $(TOP_DIR)/power_sources.toml
 
-# Own floorplan check of the placed top
-top-check: $(TOP_DIR)/4_place.odb flow/check/top_floorplan_check.tcl
-	openroad -no_init -exit flow/check/top_floorplan_check.tcl 2>&1 | tee $(TOP_DIR)/logs/top_floorplan_check.log
+# Own floorplan check of the placed and the final top
+top-check: $(TOP_DIR)/4_place.odb $(TOP_DIR)/final.def flow/check/top_floorplan_check.tcl
+	set -o pipefail; openroad -no_init -exit flow/check/top_floorplan_check.tcl 2>&1 | tee $(TOP_DIR)/logs/top_floorplan_check.log
+	set -o pipefail; CHECK_DEF=$(TOP_DIR)/final.def openroad -no_init -exit flow/check/top_floorplan_check.tcl 2>&1 | \
+		tee $(TOP_DIR)/logs/top_floorplan_check_final.log
 
 # The same check on a copy with one tile turned, which it must refuse
 top-check-fault: $(TOP_DIR)/4_place.odb flow/check/top_floorplan_check.tcl
@@ -178,6 +180,14 @@ top-check-fault: $(TOP_DIR)/4_place.odb flow/check/top_floorplan_check.tcl
 	! CHECK_DEF=$(TOP_SCRATCH)/turned_tile.def openroad -no_init -exit flow/check/top_floorplan_check.tcl \
 		> $(TOP_SCRATCH)/turned_tile.log 2>&1
 	grep -q 'FAIL.*u_tile_5' $(TOP_SCRATCH)/turned_tile.log
+
+# The same check on a copy of the final top without spare group g02, which it must refuse
+top-spare-check-fault: $(TOP_DIR)/final.def flow/check/top_floorplan_check.tcl
+	@mkdir -p $(TOP_SCRATCH)
+	$(call drop_spare_group,$(TOP_DIR)/final.def,$(TOP_SCRATCH)/no_spare_group.def)
+	! CHECK_DEF=$(TOP_SCRATCH)/no_spare_group.def openroad -no_init -exit flow/check/top_floorplan_check.tcl \
+		> $(TOP_SCRATCH)/no_spare_group.log 2>&1
+	grep -q 'FAIL.*g02 is missing' $(TOP_SCRATCH)/no_spare_group.log
 
 # Clock insertion and skew of a stage at both corners, for the stage named by CLOCK_STAGE
 CLOCK_STAGE ?= 5_cts
