@@ -63,7 +63,7 @@ foreach row {{0 1 2 3} {4 5 6 7}} {
 }
 if {[dict exists $tiles 0] && [dict exists $tiles 4]} {
   set spine [um [expr {[[[dict get $tiles 4] getBBox] yMin] - [[[dict get $tiles 0] getBBox] yMax]}]]
-  if {$spine < 115.0 || $spine > 125.0} { lappend problems "the spine between the rows is [format %.3f $spine] um" }
+  if {$spine < 130.0 || $spine > 138.0} { lappend problems "the spine between the rows is [format %.3f $spine] um" }
 }
 verdict "tile rows, orientations and channels (widest [format %.3f $widest] um)" $problems
 
@@ -101,10 +101,21 @@ foreach inst [$block getInsts] {
 if {[llength $macros] != 14} { lappend problems "[llength $macros] macros, not 14" }
 set banks [lsort -dictionary [lmap inst $macros { expr {[string match u_tree* [$inst getName]] ? [$inst getName] : [continue]} }]]
 set bank_x [lmap name $banks { [[$block findInst $name] getBBox] xMin }]
+# The crossbar column is the widest gap between tree banks: banks 0 to 2 stand west of it and 3 to 7 east.
 if {[llength $banks] == 8} {
-  set crossbar_west [[[$block findInst [lindex $banks 3]] getBBox] xMax]
-  set crossbar_east [[[$block findInst [lindex $banks 4]] getBBox] xMin]
-  if {[lindex $bank_x 3] > [lindex $bank_x 4]} { lappend problems "tree banks 0 to 3 do not stand west of banks 4 to 7" }
+  set order [lsort -integer -indices $bank_x]
+  if {$order ne {0 1 2 3 4 5 6 7}} { lappend problems "tree banks do not stand in order from west to east" }
+  set widest_gap 0
+  for {set bank 0} {$bank < 7} {incr bank} {
+    set gap [expr {[lindex $bank_x [expr {$bank + 1}]] - [[[$block findInst [lindex $banks $bank]] getBBox] xMax]}]
+    if {$gap > $widest_gap} {
+      set widest_gap $gap
+      set west_banks [expr {$bank + 1}]
+    }
+  }
+  if {$west_banks != 3} { lappend problems "the crossbar column has $west_banks tree banks west of it, not 3" }
+  set crossbar_west [[[$block findInst [lindex $banks [expr {$west_banks - 1}]]] getBBox] xMax]
+  set crossbar_east [[[$block findInst [lindex $banks $west_banks]] getBBox] xMin]
 }
 verdict "macro orientations and row" $problems
 
@@ -126,7 +137,7 @@ if {[info exists crossbar_west]} {
     set spine_y [expr {([[[dict get $tiles 0] getBBox] yMax] + [[[dict get $tiles 4] getBBox] yMin]) / 2.0}]
     set run [um [expr {abs($centre_x - $crossbar_x) + abs($edge_y - $spine_y)}]]
     set longest [expr {max($longest, $run)}]
-    if {$run > 250.0} { lappend problems "u_tile_$t node pins run [format %.1f $run] um to the crossbar" }
+    if {$run > 270.0} { lappend problems "u_tile_$t node pins run [format %.1f $run] um to the crossbar" }
   }
 } else {
   lappend problems "no crossbar column found"

@@ -131,9 +131,7 @@ set root_net [[$root findITerm Y] getNet]
 # Register root
 # Every sink of the root, tile clock pins included, goes under one buffer. The builder takes each tile pin as a sink
 # with the tile's own latency from its timing view, so that the tiles' flops, not their pins, balance with the
-# spine's registers. Hand-built strip trunks to the tile pins, with three delay buffers ahead of the register root,
-# had matched the tiles at SS alone: on the tile of release 1.2, whose tree is 40 ps longer, they left 4,524 hold
-# buffers on the link registers into the tiles at global routing, and this tree 8.
+# spine's registers at every corner, and the link registers into the tiles need no hold buffers for skew.
 set loads [net_loads $root_net]
 set spine_root [insert_buffer -buffer_cell $trunk_cell -load_pins [pin_names $loads] \
   -location [list [expr {$root_x + 1.0}] [expr {$spine_centre - 2.0}]] -buffer_name clock_spine -net_name clock_spine]

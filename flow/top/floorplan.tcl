@@ -27,10 +27,10 @@ set core_inset [snap 1.08 $row_height]
 set first_tile_x [expr {ceil(($core_inset + 4.32) / $tile_step) * $tile_step}]
 set tile_pitch [expr {floor(($tile_width + 8.0) / $tile_step) * $tile_step}]
 set channel [expr {$tile_pitch - $tile_width}]
-# Only M6 runs east-west over the macro row, so the strips beside it carry most of the buses past the tree banks.
-# With the crossbar centred, 110 um left 7,159 tracks of overflow in global routing and 120 um left 980, all on
-# gcell edges with free tracks, so the strips beside the macros are 18 um.
-set spine_height [snap 120.0 $row_height]
+# Only M6 runs east-west over the macro row, so the bands beside it carry most of the buses past the tree banks.
+# With banks 4 to 7 moved east (below), global routing left 3,803 tracks of overflow at 120 um, 150 at 130 um and
+# 68 at 134 um with the macro row 2 um north of the middle, where the south band is busiest.
+set spine_height [snap 134.0 $row_height]
 set core_width [expr {2 * ($first_tile_x - $core_inset) + 3 * $tile_pitch + $tile_width}]
 set core_height [expr {2 * $tile_height + $spine_height}]
 set die_width [expr {$core_width + 2 * $core_inset}]
@@ -83,30 +83,36 @@ if {[llength $queue_banks] != 2 || [llength $vertex_banks] != 4 || [llength $tre
 set macro_master [[$block findInst [lindex $tree_banks 0]] getMaster]
 set macro_width [um [$macro_master getWidth]]
 set tree_column 6.0
-# The east end has room to spare, so banks 4 to 7, whose pin columns were the tightest in global routing, get wider
-# ones.
+# The east end has room to spare, so the banks east of the crossbar, whose pin columns were the tightest in global
+# routing, get wider ones.
 set east_tree_column 10.0
 set west_columns {16.0 5.0 5.0 22.0}
-set crossbar_x [expr {$first_tile_x + (3 * $tile_pitch + $tile_width) / 2}]
-set west_width [expr {[tcl::mathop::+ {*}$west_columns] + 9 * $macro_width + 3 * $tree_column}]
-set crossbar_width [expr {2 * ($crossbar_x - $core_inset - $west_width)}]
-if {$crossbar_width < 24.0} { error "floorplan: the crossbar column is only $crossbar_width um wide" }
+# Every bus into the crossbar passes over the bank next to it on M6 or in the bands, which took most of the overflow
+# in global routing. So only banks 0 to 2 stand west of it, and banks 3 to 7 start east of the node pins of tiles 2
+# and 6, in the east end that was empty.
+set west_banks 3
+set east_banks_x [expr {$first_tile_x + 2 * $tile_pitch + $tile_width / 2 + 12.0}]
 lassign $west_columns port_column queue_column vertex_column scheduler_column
 set macro_row [list \
   $port_column [list stack {*}$queue_banks] \
   $queue_column [list pair {*}[lrange $vertex_banks 0 1]] \
   $vertex_column [list pair {*}[lrange $vertex_banks 2 3]] \
   $scheduler_column]
-foreach bank [lrange $tree_banks 0 3] {
+foreach bank [lrange $tree_banks 0 [expr {$west_banks - 1}]] {
   lappend macro_row [list east $bank] $tree_column
 }
-lset macro_row end $crossbar_width
-foreach bank [lrange $tree_banks 4 7] {
+set west_width [expr {[tcl::mathop::+ {*}$west_columns] + (5 + $west_banks) * $macro_width + $west_banks * $tree_column}]
+set crossbar_width [expr {$east_banks_x - $core_inset - $west_width}]
+if {$crossbar_width < 24.0} { error "floorplan: the crossbar column is only $crossbar_width um wide" }
+set crossbar_x [expr {$core_inset + $west_width + $crossbar_width / 2}]
+lset macro_row end [expr {$tree_column + $crossbar_width}]
+foreach bank [lrange $tree_banks $west_banks end] {
   lappend macro_row [list west $bank] $east_tree_column
 }
 set macro_height [um [$macro_master getHeight]]
 set queue_height [um [[[$block findInst [lindex $queue_banks 0]] getMaster] getHeight]]
-set macro_y [expr {$spine_bottom + [snap [expr {($spine_height - $macro_height) / 2}] $row_height]}]
+set macro_lift 2.0
+set macro_y [expr {$spine_bottom + [snap [expr {($spine_height - $macro_height) / 2 + $macro_lift}] $row_height]}]
 # The lowest pin of a 256x64 bank lies 48 nm above its edge, so abutting banks left it no room for a legal
 # wire. The stacked pair stands 1.08 um apart, which the taps' halo keeps free of rows.
 set stack_gap 1.08
@@ -142,9 +148,51 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} { $inst setPlacementStatus FIRM }
 }
 
+# Bands along the tiles
+# Every tile pin comes up on M5 at the tile's edge and turns east or west within a few microns, where global routing
+# overflowed by a few tracks in every run. The first 2.7 um of the spine along both tile rows therefore hold no rows,
+# so no cell adds its own wires there.
+set pin_strip [expr {round(2.7 * [$block getDbUnitsPerMicron])}]
+set south_edge [[[$block findInst u_tile_0] getBBox] yMax]
+set north_edge [[[$block findInst u_tile_4] getBBox] yMin]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {([$box yMin] >= $south_edge && [$box yMax] <= $south_edge + $pin_strip)
+      || ([$box yMin] >= $north_edge - $pin_strip && [$box yMax] <= $north_edge)} {
+    odb::dbRow_destroy $row
+  }
+}
+
 # Rows and taps
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
   -halo_width_x 1.08 -halo_width_y 0.54
+
+# Load bus
+# The load pins stand over the north tiles, and their port buffers went into the channel between tiles 5 and 6, the
+# nearest rows. Global routing then ran the bits along the die's edge to that channel, which overflowed there. The
+# north channels therefore lose their rows, so that the buffers stand in the spine, and the strip above the north
+# tiles takes no wires below M6, so that each bit runs down on M7 over its tile.
+set tech [ord::get_db_tech]
+set die_top [[$block getDieArea] yMax]
+for {set column 4} {$column < 8} {incr column} {
+  set tile [[$block findInst u_tile_$column] getBBox]
+  foreach layer {M2 M3 M4 M5} {
+    odb::dbObstruction_create $block [$tech findLayer $layer] [$tile xMin] [$tile yMax] [$tile xMax] $die_top
+  }
+  if {$column == 7} continue
+  set west_edge [$tile xMax]
+  set east_edge [[[$block findInst u_tile_[expr {$column + 1}]] getBBox] xMin]
+  set bottom [$tile yMin]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] >= $west_edge && [$box xMax] <= $east_edge && [$box yMin] >= $bottom} { odb::dbRow_destroy $row }
+  }
+  foreach inst [$block getInsts] {
+    if {![string match TAPCELL* [[$inst getMaster] getName]]} continue
+    set box [$inst getBBox]
+    if {[$box xMin] >= $west_edge && [$box xMax] <= $east_edge && [$box yMin] >= $bottom} { odb::dbInst_destroy $inst }
+  }
+}
 
 # Spares
 source flow/lib/spares.tcl
