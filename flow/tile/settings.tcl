@@ -39,10 +39,10 @@ set hold_margin 5
 # Setup slack (ps) that the routed ECO keeps in hand, so that the leakage stage has some to spend and sign-off's own
 # extraction, which reads a few ps apart, still finds the tile's setup at or above release 1.1's +10.4 ps
 set eco_setup_margin 15
-# On estimated wires, at the tree and global-route stages, repair pads only the ends under 2 ps. The routed ECO
-# then holds every end to 5 ps on extracted wires. With 5 ps at all three the tile took 644 hold buffers, with 2 ps
-# 515, and the routed ECO added 12.
-set hold_margin_placed 2
+# On estimated wires, at the tree and global-route stages, repair pads only the ends that miss. The routed ECO then
+# holds every end to 5 ps on extracted wires. With 5 ps at all three the release 1.2 tile took 644 hold buffers and
+# with 2 ps 515; with the spares and the larger outline 2 ps took 678 and 0 ps 625.
+set hold_margin_placed 0
 
 # Routing
 set signal_layers M2-M6
