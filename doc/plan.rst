@@ -369,53 +369,52 @@ Top
 
 Four tiles stand in each row, tiles 0 to 3 in the south row from west to east and tiles 4 to 7 in the north row. The north row is placed R0 and the south row MX, so that every tile faces its pins into the spine. A tile's x must lie on both the site grid and its pins' M5 tracks, so tile origins step by 0.432 um, and the channels between tiles are 8 um less the remainder of that step (7.99 um with the first tile).
 
-The spine runs the full die width between the rows and is 120 um tall. Its 14 macros stand upright in one row, never rotated (R0 or MY). From west to east: the port logic, APB, MBIST controller and synchronisers, the two edge-queue banks stacked in one column (a 256x64 macro is only 42 um tall), the four vertex-table banks in two back-to-back pairs, the edge table, scheduler and pose unit, tree banks 0 to 3, the crossbar column, and tree banks 4 to 7. The edge queue and vertex table thus stand next to the west-edge ports that feed them.
+The spine runs the full die width between the rows and is 134 um tall. Its 14 macros stand upright in one row, never rotated (R0 or MY). From west to east: the port logic, APB, MBIST controller and synchronisers, the two edge-queue banks stacked in one column (a 256x64 macro is only 42 um tall), the four vertex-table banks in two back-to-back pairs, the edge table, scheduler and pose unit, tree banks 0 to 2, the crossbar column, and tree banks 3 to 7. The edge queue and vertex table thus stand next to the west-edge ports that feed them.
 
-The node buses set the rest. Each tile's node pins sit in the middle of its spine-facing edge, so the four pin groups of a row lie about 116 um apart, and every bus runs from its group to the crossbar. The crossbar column is therefore centred midway between the node pins of the outer tiles, which keeps the longest node bus at about 234 um, with four tree banks on each side of it. Each tree bank stands alone with its pins towards the crossbar, so no bank's data has to pass over its own macro, and the banks east of the crossbar take 10 um pin columns because the east end of the spine has room to spare. The crossbar column takes the width that the columns west of it leave (31 um). The load port stands in it too, under its north-edge pins, which lie centred on the die.
+The node buses set the rest. Each tile's node pins sit in the middle of its spine-facing edge, so the four pin groups of a row lie about 116 um apart, and every bus runs from its group to the crossbar. Each tree bank stands alone with its pins towards the crossbar, so no bank's data has to pass over its own macro. The crossbar column runs from bank 2 to 12 um east of the node pins of tiles 2 and 6 (about 100 um), and banks 3 to 7 stand east of it with 10 um pin columns, in the east end that release 1.2 left empty. The longest node bus, from tile 0 or 4 to the middle of the crossbar column, is 256 um, and the floorplan check holds it to 270 um. The load port stands in the crossbar column too, under its north-edge pins, which lie centred on the die.
 
-Only M6 runs east-west over the macro row, so the bands above and below it (18 um each) carry most of the buses past the tree banks. They also hold the per-tile port registers. The height of the spine follows from global routing of these arrangements, with overflow counted against the capacity after the 25% layer adjustment:
+Only M6 runs east-west over the macro row, so every bus into the crossbar passes over the bank beside the crossbar on M6 or in the bands above and below the macro row. In release 1.2, with four banks on each side and the crossbar column 26 um wide, those two banks and the bands beside them held nearly all of the 3,803 tracks of overflow that global routing left (record Release 1.3 sign-off). On the east side, tiles 2 and 6 now reach the crossbar without crossing a bank, and the eastward buses cross bank 3 only for tiles 3 and 7 and banks 4 to 7. Bank 3 moved east as well, because with it west of the crossbar the overflow moved onto it.
+
+The bands above and below the macro row also hold the per-tile port registers. The spine's height and the macro row's place in it follow from global routing of these arrangements, with overflow counted against the capacity after the 25% layer adjustment and after the global-route stage's repair:
 
 .. list-table::
    :header-rows: 1
 
-   * - arrangement
+   * - arrangement (release 1.3, without spares)
      - spine (um)
-     - die (um2)
      - overflow (tracks)
-     - wire length (um)
-     - worst node-bus path, SS setup (ps)
-   * - tree banks in back-to-back pairs, crossbar column 24 um, east end empty
-     - 140
-     - 167,164
-     - 245
-     - 1,002,769
-     - +252.5
-   * - the same
-     - 110
-     - 153,055
-     - 23,967, not removed
-     - 1,234,053
-     - +205.2
-   * - banks alone and facing the crossbar, crossbar column 63 um
-     - 110
-     - 153,055
-     - 12,290
-     - 1,250,889
-     - +150.9
-   * - the same with a 22 um scheduler column and 6 um bank columns
-     - 125
-     - 160,109
-     - 884
-     - 1,094,442
-     - +232.0
-   * - the same with 10 um columns east of the crossbar
+   * - release 1.2: four banks each side, crossbar column 26 um
      - 120
-     - 157,716
-     - 970
-     - 1,109,647
-     - +196.0
+     - 3,803
+   * - the same, 130 um
+     - 130
+     - 984
+   * - banks 4 to 7 moved 56 um east
+     - 120
+     - 1,289
+   * - the same, 130 um
+     - 130
+     - 150
+   * - the same, north channels without rows and load pins off the straps
+     - 130
+     - 181
+   * - the same, macro row 2 um north, 134 um
+     - 134
+     - 68
+   * - the same, no rows in the first 2.7 um along the tile rows
+     - 134
+     - 35
+   * - the same, bank 3 east of the crossbar as well
+     - 134
+     - 59
 
-At 110 um the overflow lay over the tree banks next to the crossbar and in the bands beside them, where the data of the farther banks and the node buses of the outer tiles pass on M6 and in two 13 um bands. Every gcell edge left over at 120 um has free tracks, and the tightest place is the load bus at the north edge, as it was at 140 um. The die is 466.56 x 338.04 um (157,716 um2).
+Each of these is one run at 8 threads, and small changes move the overflow by tens of tracks either way, so the table gives the trend rather than exact figures. The band along the south tiles carries more than the north one (the edge table spills into it and the tasks to the east tiles run in it), hence the macro row's 2 um lift.
+
+Two features of the periphery made the rest. The load pins stand over the north tiles, and their port buffers went into the channel between tiles 5 and 6, the nearest rows, so global routing ran the bits along the die's edge to that channel. The north channels therefore have no rows, and the 1.08 um strip above the north tiles has no M2 to M5, so that each bit runs straight down on M7 over its tile. A load pin on the track of an M7 strap moves to the nearest free track once the grid is built. Every tile pin rises on M5 at the tile's edge and turns east or west within a few microns, where the gcells along both tile rows overflowed by a few tracks in every run, so the first 2.7 um of the spine along each tile row holds no rows.
+
+Global routing still stops about two rounds after no gcell edge is short of raw tracks, and leaves the last few tens of tracks over the adjusted capacity, all on edges with free tracks. The record gives the figure of each release run.
+
+The die is 463.158 x 350.46 um (162,318 um2), within the die-area goal of 167,164 um2.
 
 The core reset synchroniser stands in the north band, midway between the pins of edge_ready and load_ready, because its output closes both ports within the cycle.
 
@@ -439,7 +438,7 @@ Inside a tile the tree is built with a skew bound, in two passes. The branches b
 
 The spine's registers, clock gates, lockup latches and the eight tile clock pins hang on one register tree under the root. The builder takes each tile pin as a sink with the tile's own latency from its view, so the tree balances the tiles' flops, not their pins, with the spine's registers, and a link register that launches into a tile does so with the flops that capture it. The gated branches are built first and the register tree then counts the time behind each gate, which balances gated registers against free ones. Each clock gate stands at the median of its registers. Each edge-table slot has three clock gates with one enable, one beside each group of its registers (the motion words, the start angles and the identifier), because a single gate for a slot's 261 registers, spread over about 150 by 117 um, made a branch of 120 to 160 ps that set the depth of the whole tree. The SRAM clock pins hang on the register tree rather than on a macro tree of their own.
 
-Hold repair pads only the paths that miss its margin. A repair that also kept slack in hand at paths that already met the margin more than doubled the tile's hold buffers. In the tile the margin is 2 ps on estimated wires at the tree and global-route stages and 5 ps on extracted wires at the routed ECO, which has the last word. The top keeps 5 ps at every stage, because 2 ps there saved buffers at the tree stage and lost them at global routing.
+Hold repair pads only the paths that miss its margin. A repair that also kept slack in hand at paths that already met the margin more than doubled the tile's hold buffers. In the tile the margin is 0 ps on estimated wires at the tree and global-route stages, so that only ends that miss are padded there, and 5 ps on extracted wires at the routed ECO, which has the last word. With the spares and the larger outline of release 1.3, 2 ps on estimated wires took 678 hold buffers and 0 ps 625. The top keeps 5 ps at every stage, because 2 ps there saved buffers at the tree stage and lost them at global routing.
 
 .. list-table::
    :header-rows: 1
@@ -481,6 +480,10 @@ The drop limit of 3% a rail at 1.25 times the virus power is shared between the 
    * - tile, its pins to its cells
      - 0.8%
      - 0.64%
+
+Each level keeps at least 10% of its share in hand, so that an ECO that wakes spares, or an SRAM that draws a little more than its model, does not cross it: the top at most 1.584% a rail at the virus, the tile at most 0.576%, and the flat engine at most 2.7% at 1.25 times the virus.
+
+In release 1.2 the top's worst drop was 1.718% on VSS at the virus, at a clock leaf buffer beside tree bank 6, where the nearest VSS bumps are about 35 um away. Most of that drop lay in the thin top metals between the bumps and the spine. The top's M8 and M9 straps are therefore 1.4 um wide every 5 um for each net, VDD and VSS 2.5 um apart, where release 1.2 had 1.6 um every 10 um. That is twice the metal on both layers and four straps of each net under every bump landing, and 1.4 um is the widest strap that keeps the 1 um spacing that the rules ask between straps wider than 1 um. On a trial build of the new floorplan the drop at the virus went from 1.24% to 1.06% on VDD and from 1.38% to 0.76% on VSS. Signals stop at M7, so this change takes no signal track. M2 to M7 keep the straps of release 1.2, so no M2 to M6 track is taken from the node buses or the test-unit rows. The clock buffers of 16x and more that stood within 2 um of an SRAM's side are still moved 3 um away by the top's routed ECO.
 
 The virus is the bench's workload run. The SRAMs draw 3 mW each (256x128) and 2 mW (256x64), read every cycle. Its figures are averages over the run's measured window, which lies inside the tiles' walks. Every test unit busy and every bank read in every cycle cannot hold at the start and end of each walk, where the root's 16 spheres take six cycles and the last reads drain, so the goals ask for 93.75% of the ceiling. The scheduler stays full in that window: every tile holds at least one task in every cycle and both of its tasks in at least 99% of the cycles, counted at the tile ports as tasks sent less results returned. A tile is one task short for nine cycles after each result (spine result register, in-flight entry, pick, pose, task register and transport register), so all eight hold two at once in about 98.5% of the cycles.
 
