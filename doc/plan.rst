@@ -492,7 +492,7 @@ A split analysis can pass at both levels while a cell misses the total. The tile
 Test
 ----
 
-Scan flops replace the plain flops after the floorplan, and the chains are stitched by location after the first global placement, ordered first by clock gate. Every flop is scanned except the four flops of the two reset synchronisers. A tile has two chains. The top has 17: chain 2t + k runs from its input port through chain k of tile t and then through spine flops near that tile to its output port, with a lockup latch wherever it passes from one clock tree of the spine to another, and chain 16 holds the pclk register file. A tile's chain end thus drives a spine flop nearby, whose clock comes well before the tile's, and never a port across the die. ASAP7's scan flop has only an inverted output, so a chain may invert. Every clock gate takes test_mode as its test enable.
+Scan flops replace the plain flops after the floorplan, and the chains are stitched by location after the first global placement, ordered first by clock gate. Every flop is scanned except the four flops of the two reset synchronisers and the spare flops, whose clock pins are tied low (section Spare cells). A tile has two chains. The top has 17: chain 2t + k runs from its input port through chain k of tile t and then through spine flops near that tile to its output port, with a lockup latch wherever it passes from one clock tree of the spine to another, and chain 16 holds the pclk register file. A tile's chain end thus drives a spine flop nearby, whose clock comes well before the tile's, and never a port across the die. ASAP7's scan flop has only an inverted output, so a chain may invert. Every clock gate takes test_mode as its test enable.
 
 Spare cells
 -----------
@@ -609,7 +609,7 @@ Every spare and every tie net is dont_touch, which the database keeps through ev
 Using a spare in an ECO
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The ECO first clears dont_touch on the spares that it uses and on their tie nets, since the database refuses to connect a pin of a dont_touch cell. It takes the inputs that it needs off the tie net, leaves the other inputs tied, and takes a logic one from the group's TIEHI. A spare flop gets its clock in metal from the nearest leaf net of the clock tree, that is the output net of the nearest leaf buffer, in the same way as the top's SRAMs hang on the register tree, so that it arrives with the registers about it. ASAP7's scan flop has no reset pin, so a synchronous reset goes through a spare gate on D: D = data AND rst_n, built as a NAND2 and an inverter or as a NOR2 of the inverted data and the inverted reset. The flop's SE and SI stay on the tie net, so it stays off the chains and no chain length changes. It is then timed with the rest of the ECO at every corner.
+The ECO first clears dont_touch on the spares that it uses and on their tie nets, since the database refuses to connect a pin of a dont_touch cell. It takes the inputs that it needs off the tie net, leaves the other inputs tied, and takes a logic one from the group's TIEHI. A spare flop gets its clock in metal from a leaf net of the tree of the clock that the change names, the nearest free-running one, so that it arrives with the registers about it. The top has two clocks, so the nearest leaf alone could put the flop on pclk beside a core_clk register and make a crossing that nothing synchronises. A flop that must work with registers behind one clock gate names that gate's leaf net instead, and one that names neither is refused. ASAP7's scan flop has no reset pin, so a synchronous reset goes through a spare gate on D: D = data AND rst_n, built as a NAND2 and an inverter or as a NOR2 of the inverted data and the inverted reset, with rst_n taken from the same stage of the reset tree as the registers it works with. The flop has only an inverted output, so a true output costs one more spare inverter. Its SE and SI stay on the tie net, so it stays off the chains and no chain length changes: a flop added by an ECO is not scanned, and the ECO's record must list it with the faults behind it that scan no longer reaches, or stitch it into the nearest chain in metal (SE to scan_en, SI from the chain, the next flop's SI from its QN) and give the new chain length. The stage does not stitch. The ECO is then timed with the rest of the level at every corner, and only a path with the slack for the added wires and gate may take a spare.
 
 Checks
 ~~~~~~

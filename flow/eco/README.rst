@@ -1,7 +1,7 @@
 Metal-only ECO
 ==============
 
-A metal-only ECO changes a released level's logic without touching its base layers, so that only the masks from M1 up are made again. The stage reads the level's routed and filled database and a small gate-level change, and maps each new gate of the change onto a free spare cell of the same function. It works by rewiring alone: the spare's inputs leave their tie net for the named nets, its output takes over the loads that the change moves, and a spare flop's clock pin goes to the nearest leaf of the clock tree. No cell is added, removed, moved or resized, and the fillers stay where they are. Only the touched nets are routed again, incrementally, after which the new GDS is compared with the level's released GDS on every base layer, and that comparison must pass.
+A metal-only ECO changes a released level's logic without touching its base layers, so that only the masks from M1 up are made again. The stage reads the level's routed and filled database and a small gate-level change, and maps each new gate of the change onto a free spare cell of the same function. It works by rewiring alone: the spare's inputs leave their tie net for the named nets, its output takes over the loads that the change moves, and a spare flop's clock pin goes to the nearest leaf of the clock that the change names. No cell is added, removed, moved or resized, and the fillers stay where they are. Only the touched nets are routed again, incrementally, after which the new GDS is compared with the level's released GDS on every base layer, and that comparison must pass.
 
 Spares are the fixed cells whose instance names begin with ``spare_``. A spare is free while every data input sits on a net driven by a tie cell (TIELO or TIEHI) and no output drives anything. Its function is the master name up to the drive strength, so ``NAND2x1_ASAP7_75t_L`` is a NAND2 and ``SDFHx1_ASAP7_75t_L`` an SDFH.
 
@@ -15,7 +15,7 @@ A change file is plain text with one statement a line. A ``#`` starts a comment.
 
    * - statement
      - meaning
-   * - ``gate NAME FUNCTION PIN=NET ... [out=NET]``
+   * - ``gate NAME FUNCTION PIN=NET ... [out=NET] [clock=PORT]``
      - a new gate of FUNCTION (INV, BUF, NAND2, NOR2, AOI21, OAI21, AOI22, OAI22, AO22, XOR2 or SDFH) whose input pins read the named nets; its output drives a new net, ``eco_NAME`` unless ``out=`` names it
    * - ``load NAME INST/PIN ...``
      - input pins that leave their present net for the output of gate NAME
@@ -24,7 +24,7 @@ A change file is plain text with one statement a line. A ``#`` starts a comment.
    * - ``insert NAME FUNCTION PORT``
      - the same in front of an output port: the gate drives the port's own net, and the pins that were on that net (its driver and any other loads) move to ``eco_NAME``
 
-An input may read the output of another new gate of the same file, and after an insert in front of a port the port's net carries the new gate's output. Every input of a logic gate must be named. A flop needs only D, because its scan pins stay on their tie net (SE low, so the flop captures D) and its clock is chosen by the stage. For example, this adds a NAND2 of nets ``a`` and ``b`` that drives ``u1/A`` and ``u2/B`` in place of their present nets, and puts an inverter in front of ``u3/D``::
+An input may read the output of another new gate of the same file, and after an insert in front of a port the port's net carries the new gate's output. Every input of a logic gate must be named. A flop needs D and its clock: either ``clock=PORT``, the clock port whose tree it joins, or ``CLK=NET``, a leaf net of that tree (for a flop that must sit behind the same clock gate as the registers it works with). Its scan pins stay on their tie net (SE low, so the flop captures D). ASAP7's scan flop has only an inverted output (QN), and a synchronous reset goes through a spare gate on D. For example, this adds a NAND2 of nets ``a`` and ``b`` that drives ``u1/A`` and ``u2/B`` in place of their present nets, and puts an inverter in front of ``u3/D``::
 
    gate fix0 NAND2 A=a B=b
    load fix0 u1/A u2/B
@@ -39,7 +39,7 @@ A 2:1 multiplexer is an AO22 with an inverter on its select. Here ``u4/A`` reads
 Mapping
 -------
 
-Gates are mapped in the order of the file. A gate's place is the mean position of its input nets' drivers and its loads, where a gate that reads another new gate counts that gate's spare as the driver. In front of a port the gate's place is the port's present driver. It takes the free spare of its function with the smallest Manhattan distance from its place (the cells' origins, ties broken by name), and that spare is no longer free for the gates that follow. A flop's clock pin goes to the nearest leaf net of the clock tree, that is, a net from a buffer or inverter of the tree to register clock pins. A leaf behind a clock gate only ticks while the gate is open, so the nearest free-running leaf is taken, and a gated one only where the level has none. The chosen spares, their distances and the clock leaves are written to ``mapping.txt``.
+Gates are mapped in the order of the file. A gate's place is the mean position of its input nets' drivers and its loads, where a gate that reads another new gate counts that gate's spare as the driver. In front of a port the gate's place is the port's present driver. It takes the free spare of its function with the smallest Manhattan distance from its place (the cells' origins, ties broken by name), and that spare is no longer free for the gates that follow. A flop with ``clock=PORT`` takes the nearest leaf net of that port's tree, that is, a net from a buffer or inverter of the tree to register clock pins whose root, through the tree's cells and clock gates, is the port. The top has two clocks, and the nearest leaf may belong to the other one. A leaf behind a clock gate only ticks while the gate is open, so the nearest free-running leaf is taken, and a gated one only where the clock has none. A flop without either clock setting is refused. The chosen spares, their distances and the clock leaves are written to ``mapping.txt``.
 
 The stage fails before any edit when a net, instance or pin that the file names does not exist, when a load is not an input pin or is moved twice, when an output net already exists, or when no free spare of a needed function is left. After routing it fails when the router reports a violation or leaves a touched net unrouted, naming the nets and the router's report.
 

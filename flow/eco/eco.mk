@@ -63,7 +63,8 @@ tile-metal-eco: $(TILE_ECO_INPUTS) $(TILE_ECO_CHANGE)
 TILE_ECO_SELFTEST ?= $(TILE_DIR)/metal_eco_selftest
 
 tile-metal-eco-selftest: private LAYOUT_THREADS := 4
-tile-metal-eco-selftest: tile-metal-eco flow/eco/eco_check.py flow/eco/no_spare.eco flow/eco/missing_net.eco
+tile-metal-eco-selftest: tile-metal-eco flow/eco/eco_check.py flow/eco/no_spare.eco flow/eco/missing_net.eco \
+		flow/eco/no_clock.eco
 	grep -x 'router violations 0' $(TILE_ECO_DIR)/router.txt
 	grep 'layers equal' $(TILE_ECO_DIR)/base_layers.log
 	python3 flow/eco/eco_check.py --change $(TILE_ECO_CHANGE) --before $(TILE_ECO_REFERENCE).v \
@@ -75,6 +76,10 @@ tile-metal-eco-selftest: tile-metal-eco flow/eco/eco_check.py flow/eco/no_spare.
 	@echo "metal eco: flow/eco/missing_net.eco, which must fail"
 	@! $(call tile_eco_run,flow/eco/missing_net.eco,$(TILE_ECO_SELFTEST)/missing_net)
 	grep 'no net eco_missing_net' $(TILE_ECO_SELFTEST)/missing_net/metal_eco.log
+	@mkdir -p $(TILE_ECO_SELFTEST)/no_clock
+	@echo "metal eco: flow/eco/no_clock.eco, which must fail"
+	@! $(call tile_eco_run,flow/eco/no_clock.eco,$(TILE_ECO_SELFTEST)/no_clock)
+	grep 'names neither its clock port' $(TILE_ECO_SELFTEST)/no_clock/metal_eco.log
 
 # Top
 TOP_ECO_CHANGE ?= flow/eco/example_top.eco

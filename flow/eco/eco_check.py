@@ -43,7 +43,7 @@ def read_change(path):
                 pin, _, net = word.partition("=")
                 if pin == "out":
                     output = net
-                else:
+                elif pin != "clock":
                     inputs[pin] = net
             gates[words[1]] = {"function": words[2], "inputs": inputs, "output": output, "loads": []}
         elif keyword == "load" and len(words) >= 3 and words[1] in gates:

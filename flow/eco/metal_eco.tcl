@@ -22,7 +22,9 @@ set platform $::env(PLATFORM_DIR)
 source [file join $platform setRC.tcl]
 
 # Change file
-# gate NAME FUNCTION PIN=NET ... [out=NET]   a new gate whose inputs read the named nets
+# gate NAME FUNCTION PIN=NET ... [out=NET] [clock=PORT]
+#                                            a new gate whose inputs read the named nets; a flop names its clock
+#                                            port, or its clock pin's net
 # load NAME INST/PIN ...                     pins that leave their net for the output of gate NAME
 # insert NAME FUNCTION INST/PIN              a one-input gate between a pin and the net it reads now
 # insert NAME FUNCTION PORT                  the same in front of an output port
@@ -43,11 +45,17 @@ proc read_change {path} {
         if {[dict exists $gates $name]} { fail "$where: gate $name is given twice" }
         set inputs {}
         set output eco_$name
+        set clock_port ""
         foreach word [lrange $words 3 end] {
           if {![regexp {^([^=]+)=(.+)$} $word -> pin net]} { fail "$where: $word is not PIN=NET" }
-          if {$pin eq "out"} { set output $net } else { lappend inputs $pin $net }
+          switch -- $pin {
+            out { set output $net }
+            clock { set clock_port $net }
+            default { lappend inputs $pin $net }
+          }
         }
-        dict set gates $name [dict create function [lindex $words 2] inputs $inputs output $output loads {} line $where]
+        dict set gates $name [dict create function [lindex $words 2] inputs $inputs output $output loads {} \
+          clock_port $clock_port line $where]
       }
       load {
         if {![dict exists $gates $name]} { fail "$where: load for gate $name, which no earlier line makes" }
@@ -60,10 +68,10 @@ proc read_change {path} {
         lassign [lrange $words 2 3] function target
         if {[string first / $target] < 0} {
           dict set gates $name [dict create function $function inputs [list A eco_$name] output "" loads {} \
-            port $target line $where]
+            port $target clock_port "" line $where]
         } else {
           dict set gates $name [dict create function $function inputs [list A @$target] output eco_$name \
-            loads [list $target] line $where]
+            loads [list $target] clock_port "" line $where]
         }
       }
       default {
@@ -169,6 +177,29 @@ proc is_gated {net} {
   return 0
 }
 
+# The clock port at the root of a leaf, through the tree's buffers and inverters and the clock gates
+proc leaf_root {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      set ports [$net getBTerms]
+      return [expr {[llength $ports] ? [[lindex $ports 0] getName] : ""}]
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$driver findITerm CLK] getNet]
+    } elseif {[is_tree_cell $driver]} {
+      set inputs [signal_iterms $driver INPUT]
+      if {[llength $inputs] != 1} { return "" }
+      set net [[lindex $inputs 0] getNet]
+    } else {
+      return ""
+    }
+    if {$net eq "NULL"} { return "" }
+  }
+  return ""
+}
+
 proc clock_leaves {block} {
   set leaves {}
   foreach inst [$block getInsts] {
@@ -179,18 +210,19 @@ proc clock_leaves {block} {
       if {$net eq "NULL" || [dict exists $leaves [$net getName]]} continue
       set driver [net_driver $net]
       if {$driver eq "NULL" || ![is_tree_cell $driver]} continue
-      dict set leaves [$net getName] [is_gated $net]
+      dict set leaves [$net getName] [list [is_gated $net] [leaf_root $net]]
     }
   }
   return $leaves
 }
 
-proc nearest_leaf {block leaves point} {
+proc nearest_leaf {block leaves point port} {
   foreach wanted {0 1} {
     set best ""
     set best_distance 0
-    dict for {name gated} $leaves {
-      if {$gated != $wanted} continue
+    dict for {name leaf} $leaves {
+      lassign $leaf gated root
+      if {$gated != $wanted || $root ne $port} continue
       set net [$block findNet $name]
       foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} continue
@@ -324,9 +356,13 @@ dict for {name gate} $gates {
     if {$pin in $named} continue
     if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
       set clock_pin_name $pin
+      # A flop takes a leaf of the clock that it names, since the nearest leaf may belong to the other clock.
+      set port [dict get $gate clock_port]
+      if {$port eq ""} { fail "$where: the flop of gate $name names neither its clock port (clock=PORT) nor $pin" }
+      if {[$block findBTerm $port] eq "NULL"} { fail "$where: no clock port $port for gate $name" }
       if {$leaves eq ""} { set leaves [clock_leaves $block] }
-      set leaf [nearest_leaf $block $leaves [$best getLocation]]
-      if {$leaf eq ""} { fail "$where: no clock leaf for the flop of gate $name" }
+      set leaf [nearest_leaf $block $leaves [$best getLocation] $port]
+      if {$leaf eq ""} { fail "$where: no leaf of $port for the flop of gate $name" }
       lassign $leaf clock gated
       dict set gates $name inputs [concat [dict get $gates $name inputs] [list $pin $clock]]
       puts $mapping "clock $name [$best getName]/$pin $clock[expr {$gated ? { (gated)} : {}}]"
