@@ -549,11 +549,11 @@ ASAP7 has no mux cell, so the set's 2:1 mux is an AO22x1 with an INVx1 on the se
 Distance bound
 ~~~~~~~~~~~~~~
 
-An ECO that uses a spare adds two wires: one from the net that it taps to the spare's input, and one from the spare's output to the pin that it drives. We allow such an ECO 10% of the 0.952 ns period for those wires at SS, 47.6 ps a leg, and take the worst case of a drive-x1 cell driving each leg. The platform's wire estimate is 32.3 ohm and 0.173 fF a um. INVx1 at SS has an input capacitance of 0.60 fF and drives with about 5.06 kOhm (the slope of its rising delay table between 5.76 and 11.52 fF at 20 ps input slew), so a leg of length L (um) takes about
+An ECO that uses a spare adds two wires: one from the net that it taps to the spare's input, and one from the spare's output to the pin that it drives. We allow such an ECO about a tenth of the 0.952 ns period for those wires at SS, and take a drive-x1 cell driving each leg. The platform's wire estimate is 32.3 ohm and 0.173 fF a um. INVx1 at SS has an input capacitance of 0.60 fF and drives with about 5.06 kOhm (the slope of its rising delay table between 5.76 and 11.52 fF at 20 ps input slew), so a leg of length L (um) into one such pin takes about
 
-   t(L) = 5.06 x 0.173 L + 0.0323 x 0.60 L + 0.0323 x 0.173 L² / 2 = 0.895 L + 0.0028 L² ps
+   t(L) = 5.06 x (0.173 L + 0.60) + 0.0323 x 0.60 L + 0.0323 x 0.173 L² / 2 = 3.0 + 0.895 L + 0.0028 L² ps
 
-which reaches 47.6 ps at 46.4 um. We round down to D = 45 um, the largest Manhattan distance from any placeable site to the centre of the nearest group, at both levels. A 45 um leg takes 46.0 ps, and its output slew of about 100 ps is far inside the 320 ps limit.
+D = 45 um is the largest Manhattan distance from any placeable site to the centre of the nearest group, at both levels. A 45 um leg takes 49.0 ps, so the two legs of a gate at the farthest site take 98 ps, 10.3% of the period, and their output slew of about 100 ps is far inside the 320 ps limit. A bound of 40 um, which would keep each leg under 5% of the period, leaves no spot for a group within reach of the middle of the 5 um logic column between the vertex-table pairs, where the nearest rows that hold a group lie 44 um away in the bands. The bound does not cover the spare's own delay, which the change brings with its logic, nor a first leg driven by a cell weaker than x1 (the xp33 and xp5 gates are up to three times weaker). Such a tap takes a spare buffer first or is made only on a path with the slack for it, and the stage times every ECO at every corner before it is taken.
 
 Grid and coverage
 ~~~~~~~~~~~~~~~~~
