@@ -4,7 +4,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .PHONY: FORCE tile tile-synth tile-floorplan tile-pdn tile-gplace tile-scan tile-place tile-cts \
 	tile-grt tile-route tile-eco tile-leakage tile-fill tile-final tile-views tile-check tile-check-fault tile-spare-check-fault tile-equivalence \
-	tile-final-equivalence tile-final-equivalence-fault tile-excerpts tile-pictures
+	tile-final-equivalence tile-final-equivalence-fault tile-excerpts tile-pictures tile-routed-picture
 
 include tools/tools.mk
 
@@ -48,7 +48,7 @@ export TILE_RESULTS := $(TILE_DIR)
 export TILE_NETLIST := $(TILE_DIR)/1_synth.v
 export TILE_SDC
 
-tile: tile-final tile-views tile-check
+tile: tile-final tile-views tile-check tile-routed-picture
 
 # Synthesis
 # list_file FILE,WORDS: a list that is rewritten only when its words change
@@ -212,7 +212,13 @@ $(TILE_DIR)/reports/%.png: $(TILE_DIR)/%.def flow/tile/picture.tcl
 	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ \
 		openroad -exit -no_init -no_splash flow/tile/picture.tcl > $(TILE_DIR)/logs/picture_$*.log 2>&1
 
-tile-pictures: $(TILE_DIR)/reports/6_place.png $(TILE_DIR)/reports/final.png
+tile-pictures: $(TILE_DIR)/reports/6_place.png $(TILE_DIR)/reports/final.png $(TILE_DIR)/routed.png
+
+# Cell density, spare groups and the upper wires of the final tile
+$(TILE_DIR)/routed.png: $(TILE_DIR)/final.def flow/top/routed_picture.py
+	python3 flow/top/routed_picture.py $< --lef $(CELL_LEFS) --layers M5 M6 --title "tile cells (grey)" --out $@
+
+tile-routed-picture: $(TILE_DIR)/routed.png
 
 # Summary lines of the tile's logs
 tile-excerpts: tile-final

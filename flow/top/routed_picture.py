@@ -1,4 +1,4 @@
-"""Picture of the routed top: tiles, SRAMs and the spine's cells, with the upper routing drawn over them."""
+"""Picture of a routed level: tiles, SRAMs, standard cells and spare groups, with the upper routing drawn over them."""
 
 import argparse
 import re
@@ -38,6 +38,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--layers", nargs="+", default=["M6", "M7"])
     parser.add_argument("--out", required=True)
+    parser.add_argument("--title")
     args = parser.parse_args()
 
     sizes = lef_sizes(args.lef)
@@ -47,6 +48,7 @@ def main():
     die = None
     blocks = []
     cells = []
+    spares = {}
     wires = {layer: [] for layer in args.layers}
     section = None
     layer = None
@@ -72,6 +74,10 @@ def main():
                     fail(f"no LEF size for {master}")
                 if master.startswith(("edgecheck_tile", "fakeram")):
                     blocks.append((name, master, float(x), float(y), orient))
+                elif name.startswith("spare_"):
+                    group = name.split("_")[1]
+                    cell_width, cell_height = sizes[master]
+                    spares.setdefault(group, []).append((float(x), float(y), cell_width, cell_height))
                 elif not master.startswith(("TAPCELL", "FILLER", "DECAP")):
                     cells.append((float(x), float(y)))
             elif section == "nets":
@@ -89,8 +95,8 @@ def main():
                         wires[layer].append(((float(x0), float(y0)), (float(x1), float(y1))))
     if units is None or die is None:
         fail("the DEF has no UNITS or DIEAREA line")
-    if not blocks or not cells:
-        fail("no macros or no standard cells found")
+    if not cells:
+        fail("no standard cells found")
 
     scale = 1.0 / units
     width, height = die[2] * scale, die[3] * scale
@@ -116,7 +122,16 @@ def main():
             axes.text(x * scale + block_width / 2, y * scale + block_height / 2, name, color="white", ha="center",
                       va="center", fontsize=8)
 
-    colours = {"M6": "#e05a8a", "M7": "#63d2ff"}
+    # Spare groups: each group's outline, so that one stands out however small
+    for group, members in spares.items():
+        left = min(x for x, y, w, h in members) * scale
+        bottom = min(y for x, y, w, h in members) * scale
+        right = max(x * scale + w for x, y, w, h in members)
+        top = max(y * scale + h for x, y, w, h in members)
+        axes.add_patch(Rectangle((left - 1, bottom - 1), right - left + 2, top - bottom + 2, fill=False,
+                                 edgecolor="#7CFC00", linewidth=1.0))
+
+    colours = {"M5": "#f2c14e", "M6": "#e05a8a", "M7": "#63d2ff"}
     for layer, segments in wires.items():
         if segments:
             lines = numpy.array(segments) * scale
@@ -127,10 +142,11 @@ def main():
     axes.set_ylim(0, height)
     axes.set_aspect("equal")
     axes.set_xlabel("um")
-    axes.set_title(f"tiles (blue), SRAMs (orange), spine cells (grey), {' and '.join(args.layers)} wires", fontsize=9)
+    title = args.title or "tiles (blue), SRAMs (orange), spine cells (grey)"
+    axes.set_title(f"{title}, spare groups (green), {' and '.join(args.layers)} wires", fontsize=9)
     figure.tight_layout()
     figure.savefig(args.out)
-    print(f"routed_picture: {len(blocks)} macros, {len(cells)} cells, "
+    print(f"routed_picture: {len(blocks)} macros, {len(cells)} cells, {len(spares)} spare groups, "
           + ", ".join(f"{len(segments)} {layer} segments" for layer, segments in wires.items()) + f" into {args.out}")
 
 
