@@ -108,7 +108,12 @@ if {[info exists ::env(FIXTURE_BAD)]} {
     $master setFrozen
     odb::dbInst_create $block $master u_foreign
     write_db [file join $::env(FIXTURE_BAD) foreign.odb]
-    foreach inst [$block getInsts] { odb::dbInst_destroy $inst }
+    # The spares are dont_touch, which the database will not destroy.
+    foreach net [$block getNets] { $net setDoNotTouch 0 }
+    foreach inst [$block getInsts] {
+        $inst setDoNotTouch 0
+        odb::dbInst_destroy $inst
+    }
     write_db [file join $::env(FIXTURE_BAD) empty.odb]
 }
 EOF
