@@ -177,28 +177,18 @@ foreach bterm [$block getBTerms] {
 verdict "top pins by side" $problems
 
 # M8 and M9 carry power only
+# Signal and clock wires stay below M8 by the router's layer settings, which sign-off's routing check holds on the
+# final layout. Here no net but the supplies may have special wiring there.
 set problems {}
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    set decoder [odb::dbWireDecoder]
-    $decoder begin $wire
-    while {[set op [$decoder next]] != 7} {
-      set layer [$decoder getLayer]
-      if {$layer ne "NULL" && [$layer getName] in {M8 M9}} {
-        lappend problems "[$net getName] has wiring on [$layer getName]"
-        break
-      }
-    }
-  }
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
       if {![$box isVia] && [[$box getTechLayer] getName] in {M8 M9}} { lappend problems "[$net getName] has special wiring on M8 or M9" }
     }
   }
 }
-verdict "M8 and M9 free of signals" $problems
+verdict "M8 and M9 free of signal special wiring" $problems
 
 # Utilisation
 set cell_area 0.0

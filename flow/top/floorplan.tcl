@@ -89,9 +89,10 @@ set east_tree_column 10.0
 set west_columns {16.0 5.0 5.0 22.0}
 # Every bus into the crossbar passes over the bank next to it on M6 or in the bands, which took most of the overflow
 # in global routing. So only banks 0 to 2 stand west of it, and banks 3 to 7 start east of the node pins of tiles 2
-# and 6, in the east end that was empty.
+# and 6, in the east end that was empty. Bank 3's read data leaves its west edge in the lowest 37 um, and 12 um from
+# the node pins of tile 2 it met their bus in the south band, where the overflow gathered; 25 um clears it.
 set west_banks 3
-set east_banks_x [expr {$first_tile_x + 2 * $tile_pitch + $tile_width / 2 + 12.0}]
+set east_banks_x [expr {$first_tile_x + 2 * $tile_pitch + $tile_width / 2 + 25.0}]
 lassign $west_columns port_column queue_column vertex_column scheduler_column
 set macro_row [list \
   $port_column [list stack {*}$queue_banks] \
@@ -116,6 +117,9 @@ set macro_y [expr {$spine_bottom + [snap [expr {($spine_height - $macro_height) 
 # The lowest pin of a 256x64 bank lies 48 nm above its edge, so abutting banks left it no room for a legal
 # wire. The stacked pair stands 1.08 um apart, which the taps' halo keeps free of rows.
 set stack_gap 1.08
+# The macros west of the crossbar stand a further 2.7 um north, since the south band beside them carries the tasks
+# to the east tiles and the node buses of tiles 0 and 1 past tile 1's pins, and overflowed in every run.
+set west_macro_y [expr {$macro_y + [snap 2.7 $row_height]}]
 set x $core_inset
 foreach entry $macro_row {
   if {[string is double -strict $entry]} {
@@ -125,17 +129,17 @@ foreach entry $macro_row {
   lassign $entry kind first second
   switch $kind {
     stack {
-      place_macro -macro_name $first -location [list $x $macro_y] -orientation MY
-      place_macro -macro_name $second -location [list $x [expr {$macro_y + $queue_height + $stack_gap}]] -orientation MY
+      place_macro -macro_name $first -location [list $x $west_macro_y] -orientation MY
+      place_macro -macro_name $second -location [list $x [expr {$west_macro_y + $queue_height + $stack_gap}]] -orientation MY
       set x [expr {$x + $macro_width}]
     }
     pair {
-      place_macro -macro_name $first -location [list $x $macro_y] -orientation R0
-      place_macro -macro_name $second -location [list [expr {$x + $macro_width}] $macro_y] -orientation MY
+      place_macro -macro_name $first -location [list $x $west_macro_y] -orientation R0
+      place_macro -macro_name $second -location [list [expr {$x + $macro_width}] $west_macro_y] -orientation MY
       set x [expr {$x + 2 * $macro_width}]
     }
     east {
-      place_macro -macro_name $first -location [list $x $macro_y] -orientation MY
+      place_macro -macro_name $first -location [list $x $west_macro_y] -orientation MY
       set x [expr {$x + $macro_width}]
     }
     west {
