@@ -273,3 +273,88 @@ The changed clock plan of release 1.2 (every tree of LVT cells, the tile pins ba
      - low
      - Hold into and out of every SRAM is timed at FF by sign-off and flat. The MBIST simulation with delays was not run.
      - sign-off's slack check; ``make flat-timing``; ``tests/mbist/run.sh`` on the final netlists (zero delay)
+
+Release 1.3
+-----------
+
+The changed plan of release 1.3 (spare cells at both levels, the top's floorplan for routing margin, the drop margin and the M8 and M9 straps, and the tile's hold margin on estimated wires) was reviewed from the requirements and the changed plan alone. R1.3-1 to R1.3-14 are the review's failing cases. Figures in the last column are from record Release 1.3 sign-off unless another run is named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1.3-1
+     - The leg delay behind the 45 um spare bound left out the driver into the spare's pin, so a leg of 45 um takes 49.0 ps, not 46.0, and a tap driven by a cell weaker than x1, or the spare's own delay, is not in the budget.
+     - high
+     - The plan counts the pin term and states the budget the bound gives (two 45 um legs take 98 ps, 10.3% of the period), shows why 40 um cannot be held (no group spot within reach of the middle of the vertex-table logic column), and leaves a weaker tap and the spare's delay to the ECO's own timing, which the stage reports at SS and FF before the change is taken.
+     - both floorplan checks (farthest site from a group at most 45 um, on the placed and the final layouts); the ECO stage's timing report (``make tile-metal-eco``)
+   * - R1.3-2
+     - A spare flop clocked from the nearest leaf could take a leaf of the other clock (pclk beside core_clk registers at the top) or of an unrelated clock gate, and its reset from another stage of the reset tree.
+     - high
+     - The change file names the flop's clock (``clock=PORT``, the nearest free-running leaf of that clock's tree) or the exact leaf net; a flop that names neither is refused. The plan says the reset comes through a spare gate on D from the same reset-tree stage as the registers the flop works with.
+     - ``make tile-metal-eco-selftest`` (the example flop with ``clock=core_clk``, and ``no_clock.eco``, which the stage must refuse)
+   * - R1.3-3
+     - Spare flops break the rule that every flop but the synchronisers is scanned, and a flop that an ECO uses stays off the chains, so the design is no longer full scan after the ECO.
+     - medium
+     - The Test section names the spare flops, with their clocks tied low, as the other exception. An ECO that uses a flop must stitch it into the nearest chain in metal and give the new length, or list it and the faults it hides in its own record; the stage does not stitch.
+     - sign-off's structure and scan-related checks on both release layouts; the scan shift simulation on the final netlists (``make own-checks-netlist``), whose chain lengths the spares do not change
+   * - R1.3-4
+     - Each set's TIELO drives the set's 42 inputs, and the tie nets are dont_touch, so a fanout or capacitance limit on them would reach sign-off unrepaired.
+     - medium
+     - The tie nets are held to the same electrical limits as every other net by sign-off; a violation would need a second TIELO per set.
+     - sign-off's electrical check (fanout, capacitance and slew) on both release layouts
+   * - R1.3-5
+     - The plan did not say which layers a metal-only ECO may change or what the ECO may run, while repair, hold repair or antenna diodes would add or move cells.
+     - medium
+     - The plan and the integration notes name the layers that must not change (wells, fins, gate and gate cut, active, selects, LIG, LISD, V0, SDT, threshold implants, cell boundary). The stage only connects, disconnects and routes the touched nets, and fails if any cell is added, removed, moved or resized.
+     - ``make base-layers-selftest`` (same GDS passes, a cell moved by a site fails, a missing file fails); ``make tile-metal-eco-selftest`` (instances and masters unchanged, base layers equal, router violations 0)
+   * - R1.3-6
+     - Spare flops have no RTL counterpart, so a proof might report them unmatched or pass only under a setting that hides real extra state; an ECO flop would need a name map.
+     - medium
+     - Both final-netlist proofs run with the spares in and match every key point, since no spare output is read; each level's floorplan check holds every spare output open. An ECO's proof needs the patched RTL and a map from its new register to the spare; the stage does not run a proof.
+     - ``make tile-final-equivalence``, ``make top-final-equivalence`` and their ``-fault`` targets in the release run; the floorplan checks' item on open spare outputs
+   * - R1.3-7
+     - A top group holds one set, so a fix of two state bits with reset and true outputs cannot be made from one group.
+     - medium
+     - Not fixed. The top's groups stand on a 40 um grid with coverage groups added, so most sites reach two or more groups within the bound, but no check counts the sets within reach of a site. Listed in the plan as the limit of one set a group.
+     - the spare table of record Release 1.3 sign-off (groups and sets by level)
+   * - R1.3-8
+     - The spare figures came from a build on the superseded top floorplan, and the die figures of the plan disagreed.
+     - medium
+     - The plan's spare counts, areas, farthest sites and dies are those of the release run.
+     - record Release 1.3 sign-off
+   * - R1.3-9
+     - The far banks (bank 7 about 185 um from the middle of the crossbar) and the longer node buses (up to 270 um against the tile budget's 250 um) might miss setup in the cycle after a grant.
+     - high
+     - The record reports, on the routed top at SS, the worst read and address paths of every bank and the worst paths through every tile's pins, and the plan derives the tile budget again for 270 um.
+     - sign-off's slack check at SS, TT and FF in both modes; ``make flat-timing``; the bank and tile path table of record Release 1.3 sign-off
+   * - R1.3-10
+     - The spine height, bank 3's move and the rowless strips rest on overflow changes of tens of tracks, which the plan itself calls noise, and none of the arrangements was routed in detail.
+     - medium
+     - The plan's table gives each arrangement as one run and calls it a trend; the release layout is routed in detail with no violation and timed by sign-off, and the record gives its overflow by layer.
+     - the release run's global-route report and detailed-route violation count; sign-off's routing and slack checks
+   * - R1.3-11
+     - Load pins that move off the M7 straps after the grid is built make the pin positions depend on the grid, so a later strap would move them after hand-off.
+     - medium
+     - The pins move once, deterministically, in the grid stage, and the LEF abstract written at the final stage is the interface. Any later change of the M7 straps is an interface change and needs a new abstract.
+     - the top floorplan check (load pins on the north edge, on M7); ``make handoff-view-check``
+   * - R1.3-12
+     - The drop figures were from a trial build, with the tiles' currents not stated, and the VDD/VSS asymmetry of the gain could come from the feed model, which puts a source on every own-net strap under a landing.
+     - high
+     - The release figures come from each level's sign-off run, with the tiles' pins loaded by the tile's own run, and from the flat solve. A bump's landing covers every own-net M9 strap under it, so more straps under a landing are more real contact, not a model effect; the remaining asymmetry follows the bumps' places against the hot spots, which the maps show.
+     - sign-off's ir check at both levels; ``make ir-maps``; ``make flat-ir``
+   * - R1.3-13
+     - The denser M8 and M9 straps were not shown against the rules, the bump landings or timing after the change.
+     - medium
+     - Sign-off's design-rule check runs on the release GDS with the new grid, and every timing figure of the release is on layouts built after the last grid change. A landing drawn on M9 must touch only its own net's straps; the integration notes say so.
+     - sign-off's drc, lvs and slack checks on the release layouts
+   * - R1.3-14
+     - A 0 ps hold margin on estimated wires might move the padding to the routed ECO, into a full tile.
+     - medium
+     - The counts compared are final counts, after the routed ECO (625 against 678 at 2 ps), and the routed ECO then holds every end to 5 ps.
+     - the tile's routed ECO report; sign-off's hold at FF in both modes (tile)

@@ -371,16 +371,16 @@ Four tiles stand in each row, tiles 0 to 3 in the south row from west to east an
 
 The spine runs the full die width between the rows and is 134 um tall. Its 14 macros stand upright in one row, never rotated (R0 or MY). From west to east: the port logic, APB, MBIST controller and synchronisers, the two edge-queue banks stacked in one column (a 256x64 macro is only 42 um tall), the four vertex-table banks in two back-to-back pairs, the edge table, scheduler and pose unit, tree banks 0 to 2, the crossbar column, and tree banks 3 to 7. The edge queue and vertex table thus stand next to the west-edge ports that feed them.
 
-The node buses set the rest. Each tile's node pins sit in the middle of its spine-facing edge, so the four pin groups of a row lie about 116 um apart, and every bus runs from its group to the crossbar. Each tree bank stands alone with its pins towards the crossbar, so no bank's data has to pass over its own macro. The crossbar column runs from bank 2 to 12 um east of the node pins of tiles 2 and 6 (about 100 um), and banks 3 to 7 stand east of it with 10 um pin columns, in the east end that release 1.2 left empty. The longest node bus, from tile 0 or 4 to the middle of the crossbar column, is 256 um, and the floorplan check holds it to 270 um. The load port stands in the crossbar column too, under its north-edge pins, which lie centred on the die.
+The node buses set the rest. Each tile's node pins sit in the middle of its spine-facing edge, so the four pin groups of a row lie about 116 um apart, and every bus runs from its group to the crossbar. Each tree bank stands alone with its pins towards the crossbar, so no bank's data has to pass over its own macro. The crossbar column runs from bank 2 to 25 um east of the node pins of tiles 2 and 6 (about 113 um), and banks 3 to 7 stand east of it with 10 um pin columns, in the east end that release 1.2 left empty. The longest node bus, from tile 0 or 4 to the middle of the crossbar column, is about 262 um, and the floorplan check holds it to 270 um. The tile's port budget (Timing budgets) allowed for 250 um; at 270 um the outside of a port path takes about 356 ps of the 500 ps budget, which still leaves over 90 ps in hand. The load port stands in the crossbar column too, under its north-edge pins, which lie centred on the die.
 
-Only M6 runs east-west over the macro row, so every bus into the crossbar passes over the bank beside the crossbar on M6 or in the bands above and below the macro row. In release 1.2, with four banks on each side and the crossbar column 26 um wide, those two banks and the bands beside them held nearly all of the 3,803 tracks of overflow that global routing left (record Release 1.3 sign-off). On the east side, tiles 2 and 6 now reach the crossbar without crossing a bank, and the eastward buses cross bank 3 only for tiles 3 and 7 and banks 4 to 7. Bank 3 moved east as well, because with it west of the crossbar the overflow moved onto it.
+Only M6 runs east-west over the macro row, so every bus into the crossbar passes over the bank beside the crossbar on M6 or in the bands above and below the macro row. In release 1.2, with four banks on each side and the crossbar column 26 um wide, those two banks and the bands beside them held nearly all of the 3,803 tracks of overflow that global routing left (record Release 1.3 sign-off). On the east side, tiles 2 and 6 now reach the crossbar without crossing a bank, and the eastward buses cross bank 3 only for tiles 3 and 7 and banks 4 to 7. Bank 3 moved east as well, because with it west of the crossbar the overflow gathered at its pin edge in three runs of four. Bank 3's read data leaves its west edge in the lowest 37 um of the macro; 12 um from tile 2's node pins it met that tile's bus in the south band, and 25 um clears it.
 
 The bands above and below the macro row also hold the per-tile port registers. The spine's height and the macro row's place in it follow from global routing of these arrangements, with overflow counted against the capacity after the 25% layer adjustment and after the global-route stage's repair:
 
 .. list-table::
    :header-rows: 1
 
-   * - arrangement (release 1.3, without spares)
+   * - arrangement (release 1.3)
      - spine (um)
      - overflow (tracks)
    * - release 1.2: four banks each side, crossbar column 26 um
@@ -407,8 +407,17 @@ The bands above and below the macro row also hold the per-tile port registers. T
    * - the same, bank 3 east of the crossbar as well
      - 134
      - 59
+   * - the same with spares (release 1.3's first build)
+     - 134
+     - 54
+   * - the same, bank 3 25 um east of tile 2's node pins
+     - 134
+     - 45
+   * - the same, the macros west of the crossbar 2.7 um further north
+     - 134
+     - 22
 
-Each of these is one run at 8 threads, and small changes move the overflow by tens of tracks either way, so the table gives the trend rather than exact figures. The band along the south tiles carries more than the north one (the edge table spills into it and the tasks to the east tiles run in it), hence the macro row's 2 um lift.
+Each of these is one run at 8 threads, and small changes move the overflow by tens of tracks either way, so the table gives the trend rather than exact figures. The band along the south tiles carries more than the north one (the edge table spills into it and the tasks to the east tiles run in it), hence the macro row's 2 um lift, and a further 2.7 um for the macros west of the crossbar, where the south band also carries the node buses of tiles 0 and 1 past tile 1's pins.
 
 Two features of the periphery made the rest. The load pins stand over the north tiles, and their port buffers went into the channel between tiles 5 and 6, the nearest rows, so global routing ran the bits along the die's edge to that channel. The north channels therefore have no rows, and the 1.08 um strip above the north tiles has no M2 to M5, so that each bit runs straight down on M7 over its tile. A load pin on the track of an M7 strap moves to the nearest free track once the grid is built. Every tile pin rises on M5 at the tile's edge and turns east or west within a few microns, where the gcells along both tile rows overflowed by a few tracks in every run, so the first 2.7 um of the spine along each tile row holds no rows.
 
