@@ -321,7 +321,7 @@ The changed plan of release 1.3 (spare cells at both levels, the top's floorplan
    * - R1.3-7
      - A top group holds one set, so a fix of two state bits with reset and true outputs cannot be made from one group.
      - medium
-     - Not fixed. The top's groups stand on a 40 um grid with coverage groups added, so most sites reach two or more groups within the bound, but no check counts the sets within reach of a site. Listed in the plan as the limit of one set a group.
+     - Not fixed. A fix that needs more cells than one set takes them from a second group, which may lie beyond the bound, and no check counts the sets within reach of a site. Listed as an open item.
      - the spare table of record Release 1.3 sign-off (groups and sets by level)
    * - R1.3-8
      - The spare figures came from a build on the superseded top floorplan, and the die figures of the plan disagreed.
