@@ -149,6 +149,30 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Port buffers
+# Sign-off wants a buffer between every port and its logic, and setup repair at an earlier stage can take a port's
+# buffer out (verdict_ready lost its own in placement). An input whose net reaches logic gets a BUFx2 beside its pin
+# again, and its nets are routed with the rest. An output without its buffer stops the stage.
+set core [$block getCoreArea]
+set restored 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+  set iterms [$net getITerms]
+  if {![llength $iterms]} continue
+  set logic [lmap iterm $iterms { expr {[regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]] ? [continue] : $iterm} }]
+  if {![llength $logic]} continue
+  if {[$bterm getIoType] ne "INPUT"} { error "eco: output [$bterm getName] meets logic with no buffer" }
+  set pin [$bterm getBBox]
+  set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin] + 1000), [$core xMax] - 1000)}]
+  set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin] + 1000), [$core yMax] - 1000)}]
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [$net getName] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name port_buffer -net_name port_buffer
+  puts "eco: [$bterm getName] given its port buffer again"
+  incr restored
+}
+puts "eco: $restored input ports given their buffers again"
+
 repair_timing -setup -setup_margin 15 -skip_buffering
 set_output_delay {*}$core_reference -min [expr {-$flat_output_offset_ps}] $core_outputs
 repair_timing -hold -hold_margin 5 {*}$::env(HOLD_TOOL_ARGS)
