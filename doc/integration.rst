@@ -206,9 +206,9 @@ Once the views are linked, the processor's mission constraints hold the engine's
 Supply
 ------
 
-The block has one supply pair, VDD and VSS, at 0.7 V nominal. Its pins are the M9 straps, 1.6 um wide and running the full height of the block, every 10 um for each net with the two nets 5 um apart. Below them the top's grid has M8 straps at the same pitch, M7 straps between the signal tracks, over the tiles as well, M5 and M6 straps in the spine and channels, and M1 and M2 rails. A tile's own grid ends in M6 pins, which the M7 straps take from above.
+The block has one supply pair, VDD and VSS, at 0.7 V nominal. Its pins are the M9 straps, 1.4 um wide and running the full height of the block, every 5 um for each net with the two nets 2.5 um apart (1.6 um every 10 um until release 1.2). Below them the top's grid has M8 straps at the same pitch, M7 straps between the signal tracks, over the tiles as well, M5 and M6 straps in the spine and channels, and M1 and M2 rails. A tile's own grid ends in M6 pins, which the M7 straps take from above.
 
-The drop analysis assumes flip-chip bumps over the whole outline at a 50 um pitch, at (25 + 50i, 25 + 50j) um from the block's origin. A bump carries VDD where i + j is even and VSS where it is odd. Each bump is a 20 um square landing on M9 and feeds the grid where its own net's M9 straps cross the landing, two straps a bump and four points along each. The present outline holds 63 bumps (32 VDD and 31 VSS) with 256 feed points on VDD and 248 on VSS. ``flow/power/bumps.py`` writes the feed list from the top's power grid (``make top-bumps``) into ``flow/power/edgecheck_sources.toml``, and every top build compares the committed list with a fresh one. If the processor's bumps do not land there, the drop figures below do not hold.
+The drop analysis assumes flip-chip bumps over the whole outline at a 50 um pitch, at (25 + 50i, 25 + 50j) um from the block's origin. A bump carries VDD where i + j is even and VSS where it is odd. Each bump is a 20 um square landing on M9 and feeds the grid where its own net's M9 straps cross the landing, four or five straps a bump and four points along each. A landing drawn on M9 must touch only its own net's straps: the other net's straps that pass under it must be cut there or the landing made of vias to the own-net straps alone. The present outline holds 63 bumps (32 VDD and 31 VSS) with 640 feed points on VDD and 496 on VSS: each VDD landing crosses three of its straps and overlaps the edges of two more, which the feed list counts as well, and each VSS landing crosses four. ``flow/power/bumps.py`` writes the feed list from the top's power grid (``make top-bumps``) into ``flow/power/edgecheck_sources.toml``, and every top build compares the committed list with a fresh one. If the processor's bumps do not land there, the drop figures below do not hold.
 
 The specification holds every cell of the engine to 3% of the supply on each rail at 1.25 times the power virus, which is the bench's workload run. Its power section splits that limit between the engine's two levels, because their drops add: 2.2% for the top (bumps to tile pins and spine cells) and 0.8% for a tile (its pins to its cells). The engine's own share is therefore the whole 3%. The analysis takes the bumps as ideal sources, so the plan leaves no share for the package or the processor's grid.
 
@@ -398,6 +398,34 @@ The march takes 2,570 core_clk cycles from the accepted start to MBIST_DONE, abo
    * - 6 to 13
      - tree banks 0 to 7 (256x128)
      - ``u_tree.g_bank[n].u_sram.u_macro``
+
+Spare cells and metal-only ECOs
+-------------------------------
+
+Both levels carry groups of spare cells, so that a fix found after tape-out can be made in the metal layers alone. A group holds whole sets of 20 LVT cells: two INVx1, an INVx2, two BUFx2, two NAND2x1, two NOR2x1, one each of AOI21x1, OAI21x1, AOI22x1 and OAI22x1, an AO22x1 with an INVx1 for its select (the kit has no mux cell), an XOR2x1, two SDFHx1 scan flops, and a TIELO and a TIEHI. Every input is tied low through its set's TIELO and every output is left open. The groups are FIXED and dont_touch, outside the scan chains, the clock trees and every repair. Every placeable site of each level lies within 45 um (Manhattan) of a group's centre (specification, section Spare cells).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - groups
+     - sets a group
+     - cells
+     - area
+   * - tile (each of the eight)
+     - 9
+     - 4
+     - 720
+     - 84.0 um2
+   * - top (spine, channels and strips)
+     - 52
+     - 1
+     - 1,040
+     - 121.3 um2
+
+Spare instances are named ``spare_gNN_KIND_K`` (group NN, kind as in the list above, for example ``spare_g07_nand2_1``), and their tie nets ``spare_gNN_lo_S``, so the prefix ``spare_`` marks them in the netlist, the DEF and the SPEF of the hand-off. Their outputs drive nothing, so they add no function, and both levels' final-netlist proofs match every key point with them in. They draw leakage only, which the power figures include.
+
+A metal-only ECO is made by the project's ECO stage (``flow/eco``, its README gives the change file): each new gate of a gate-level change is mapped onto the nearest free spare of its function, its inputs are lifted off the tie net onto the named nets, its output takes the loads that the change moves, and a spare flop is clocked from a leaf of the clock that the change names. No cell is added, moved or resized. Only the touched nets are routed again, and the stage then compares the new GDS with the released one on every base layer, which must match. A metal-only ECO may change M1 to M9 and the vias V1 to V9 with their pin and label shapes. It must not change the wells, fins, gate and gate cut, active, the n and p selects, the local interconnects LIG and LISD, V0, SDT, the threshold implants and the cell boundary, which is what the comparison holds. A spare flop used by an ECO stays off the scan chains unless the ECO stitches it in, and the ECO's own record must then say so.
 
 Open items
 ----------

@@ -569,12 +569,12 @@ Grid and coverage
 
 The groups start on a regular grid over the core, with as many columns and rows as a pitch of 40 um needs and each point at the centre of its cell. Within a cell of the grid no point lies more than 40 um from its centre, which leaves 5 um for moving the point to the nearest spot where the group fits. A point whose nearest spot is more than 10 um away stands over a tile or an SRAM and is dropped, as is one that lands within 20 um of a group already placed. Then every row is sampled on a 1 um grid, and while a sample lies more than D from every group, a group is added within 0.9 D of the farthest sample, at the spot that covers the most samples still too far.
 
-A group is made of lines no wider than 2.7 um, one a row, because the top's strips beside the tile rows hold only 3.24 um of sites between the tiles' halos and the endcaps. The top's 6 channels and 4 strips run the height of a tile (107.19 um), more than the 90 um that one group can cover along them, so each needs two groups of its own. The 5 um logic column between the vertex-table pairs is too narrow for a group, and takes the two groups beside it.
+A group is made of lines no wider than 2.7 um, one a row, because the top's strips beside the tile rows hold only 3.24 um of sites between the tiles' halos and the endcaps. The top's three south channels and four strips run the height of a tile (107.19 um), more than the 90 um that one group can cover along them, so each needs two groups of its own. The north channels have no rows (section Floorplan), so they need none. The 5 um logic column between the vertex-table pairs is too narrow for a group, and takes the two groups beside it.
 
 Counts and area
 ~~~~~~~~~~~~~~~
 
-About 1% of a level's cell area goes to spares, and never more than 2%. The tile's core needs 3 x 3 groups for D, so with the 78 um2 that 1% gives, a group holds 78 / 9 / 2.33 = 3.7, that is four sets. The top's count is set by its ten channels and strips, so its groups hold one set, the least that keeps the whole mix.
+About 1% of a level's cell area goes to spares, and never more than 2%. The tile's core needs 3 x 3 groups for D, so with the 78 um2 that 1% gives, a group holds 78 / 9 / 2.33 = 3.7, that is four sets. The top's count is set by its channels and strips and by the narrow columns between the macros, so its groups hold one set, the least that keeps the whole mix.
 
 .. list-table::
    :header-rows: 1
@@ -594,16 +594,16 @@ About 1% of a level's cell area goes to spares, and never more than 2%. The tile
      - 1.08% of 7,780.9 um2
      - 35.1 um
    * - top
-     - 56 (34, 22)
+     - 53 (34, 19)
      - 1
-     - 1,120
-     - 130.6
-     - 1.43% of 9,104.4 um2
-     - 44.4 um
+     - 1,060
+     - 123.6
+     - 1.36% of 9,104.4 um2
+     - 44.7 um
 
-The tile's outline counts the spares. The floorplan adds the area of the grid's groups to the synthesized area times 1.04 before it sizes the core at 68%: 7,111.6 um2 of cells and 84.0 um2 of spares give a core of 105.03 um and a die of 107.19 um (11,490 um2, against 106.65 um without spares). The top's die follows the tile and is 463.158 x 336.420 um (155,815 um2). Both stay inside the die-area goals of 11,664 and 167,164 um2. Sign-off reads the tile's cell area as 7,850.9 um2 with the spares.
+The tile's outline counts the spares. The floorplan adds the area of the grid's groups to the synthesized area times 1.04 before it sizes the core at 68%: 7,111.6 um2 of cells and 84.0 um2 of spares give a core of 105.03 um and a die of 107.19 um (11,490 um2, against 106.65 um without spares). The top's die follows the tile and the 134 um spine and is 463.158 x 350.46 um (162,318 um2). Both stay inside the die-area goals of 11,664 and 167,164 um2. Sign-off reads the tile's cell area as 7,851.4 um2 with the spares, and the top's as 9,197.3 um2.
 
-The figures are from a build of this change with LAYOUT_THREADS=4, ``make tile`` and then ``make top``.
+The figures are those of record Release 1.3 sign-off.
 
 Names
 ~~~~~
