@@ -5,14 +5,14 @@ The engine (``edgecheck``) goes into the processor as one hard block. Inside it,
 
 ``make top`` builds the block's hand-off views under ``build/edgecheck/views``: the LEF abstract, the GDS, a Liberty view for each corner (SS, TT and FF), the netlist, the SPEF and the SDC of both modes. ``make handoff`` gathers both levels under ``build/handoff`` with a SPEF for each corner from sign-off's extraction, constraints that read without the project's helpers, and a manifest with each file's SHA-256. Ports, registers and word formats are in the interface document. The specification derives the sizes, budgets and shares that this document uses.
 
-The RTL is that of commit 4ffe4bb, which differs from release 1.1's (commit 45eef1d) only in the spine's edge table, whose slots each have three clock gates with one enable. Both levels' layouts are new in release 1.2 (record Release 1.2 sign-off). A tile's walk now goes depth first once its stored items and reads in flight reach the take limit, with a 64-entry item store, eight request credits and twelve tags (specification, section Tree walk). In the bench's workload run the engine makes about 23,300 sphere-box tests and 7,760 tree-bank reads per 1,000 cycles, against goals of 22,500 and 7,500 (record Workload cycles), and the release runs' bench read 23,551 and 7,839 in its measured window (record Release 1.0 sign-off). The three selects that could read past the end of their vector now pick existing words only, so the top's final-netlist proof no longer lets an x of the RTL take any value. On those terms the release's proof found the top's final netlist equivalent to its RTL.
+The RTL is that of commit 4ffe4bb, unchanged since release 1.2. Both levels' layouts are new in release 1.3 (record Release 1.3 sign-off): each level carries spare cells for metal-only ECOs, and the top's floorplan and upper power straps changed. A tile's walk goes depth first once its stored items and reads in flight reach the take limit, with a 64-entry item store, eight request credits and twelve tags (specification, section Tree walk). In the bench's workload run the engine makes about 23,300 sphere-box tests and 7,760 tree-bank reads per 1,000 cycles, against goals of 22,500 and 7,500 (record Workload cycles), and the release runs' bench read 23,551 and 7,839 in its measured window. The top's final-netlist proof matches every x of the RTL, and found the top's final netlist equivalent to its RTL, spares included.
 
-Measured figures come from the release sign-off runs of both levels and the layouts they judged (record Release 1.2 sign-off, commit bcdf179) unless a table names another record. Release 1.2 rebuilt both levels: the tile's views moved with its new layout, and its outline grew from 106.38 to 106.65 um with the present RTL's netlist, which moved the top's outline and bump grid too. The tile's clock tree path behind core_clk is 160 to 203 ps (minimum) and 208 to 250 ps (maximum) at SS over the views' range of pin slews, 122 to 152 and 160 to 190 ps at TT, and 100 to 121 and 134 to 155 ps at FF, against 171 to 211 and 208 to 248 ps at SS in release 1.1. The tile draws 7.71 mW under the workload (8.34 mW before) and the engine 161.7 mW (167.6 mW). Timed flat on the router's parasitics, the engine's setup at SS is +4.8 ps, and on the hand-off parasitics +12.8 ps. Both levels' release sign-off runs read SIGNOFF PASS, and every one of the project's own checks that follow them passed, the hand-off timing of each level and of the engine flat included. Figures that rest on the SRAMs' abstract views, their typical-only Liberty or their assumed power are marked as estimates.
+Measured figures come from the release sign-off runs of both levels and the layouts they judged (record Release 1.3 sign-off, commit b129124) unless a table names another record. The tile's outline grew from 106.65 to 107.19 um with its spare cells, which moved the top's outline and bump grid, and the top's spine grew from 119.88 to 133.92 um. The tile's clock tree path behind core_clk is 165 to 227 ps (minimum) and 214 to 282 ps (maximum) at SS over the views' tables, 128 to 180 and 166 to 222 ps at TT, and 107 to 151 and 141 to 189 ps at FF. The tile draws 7.60 mW under the workload (7.71 mW at release 1.2) and the engine 161.8 mW with each tile still configured at 7.71 mW. Timed flat on the router's parasitics, the engine's setup at SS is +10.9 ps, and on the hand-off parasitics +14.4 ps. Both levels' release sign-off runs read SIGNOFF PASS, and every one of the project's own checks that follow them passed, the hand-off timing of each level and of the engine flat included. Figures that rest on the SRAMs' abstract views, their typical-only Liberty or their assumed power are marked as estimates.
 
 Outline and pins
 ----------------
 
-The block's origin is its south-west corner. The tile rows sit against the core's south and north edges, the south row mirrored, and the spine fills the band between them with its 14 macros in one row. The crossbar column stands in the middle of that row, with tree banks 0 to 3 to its west and 4 to 7 to its east, each facing it (record Spine floorplan from the node buses).
+The block's origin is its south-west corner. The tile rows sit against the core's south and north edges, the south row mirrored, and the spine fills the band between them with its 14 macros in one row. The crossbar column stands just east of the middle of that row, with tree banks 0 to 2 to its west and 3 to 7 to its east, each facing it, and the banks east of it fill the row's east end (specification, section Floorplan).
 
 .. list-table::
    :header-rows: 1
@@ -21,14 +21,14 @@ The block's origin is its south-west corner. The tile rows sit against the core'
      - value
      - source
    * - die
-     - 461.322 x 335.34 um (154,700 um2)
-     - LEF abstract, record Release 1.2 sign-off
+     - 463.158 x 350.46 um (162,318 um2)
+     - LEF abstract, record Release 1.3 sign-off
    * - spine height
-     - 119.88 um
-     - top floorplan check, record Release 1.2 sign-off
+     - 133.92 um
+     - top floorplan check, record Release 1.3 sign-off
    * - tile
-     - 106.65 x 106.65 um (11,374 um2)
-     - tile LEF abstract, record Release 1.2 sign-off
+     - 107.19 x 107.19 um (11,490 um2)
+     - tile LEF abstract, record Release 1.3 sign-off
 
 The abstract obstructs every layer from M1 to M9 over the whole outline, so the processor routes nothing across the block. Inside the block, M8 and M9 carry power alone.
 
@@ -72,7 +72,7 @@ The abstract obstructs every layer from M1 to M9 over the whole outline, so the 
      - M9
      - 46 straps each
 
-Apart from core_clk, the west pins run along the spine's edge from south to north in the order of the table, starting 3 um above the spine's south side. They are spaced evenly to fill that edge with a gap of four pitches between groups, so the pitch follows the spine height. With the 119.88 um spine, 220 pins and 20 gap pitches share 113.88 um, which gives 0.4745 um, rounded down to nine M4 tracks: the pitch is 0.432 um, and the pins run from 110.46 um to 211.98 um above the origin. The load pins lie on M7, the only signal layer that crosses the north tiles, at a pitch of 0.256 um.
+Apart from core_clk, the west pins run along the spine's edge from south to north in the order of the table, starting 3 um above the spine's south side. They are spaced evenly to fill that edge with a gap of four pitches between groups, so the pitch follows the spine height. With the 133.92 um spine, 220 pins and 20 gap pitches share 127.92 um, which gives 0.533 um, rounded down to eleven M4 tracks: the pitch is 0.528 um, and the pins run from 111.28 um to 235.36 um above the origin. The load pins lie on M7, the only signal layer that crosses the north tiles, at a pitch of 0.256 um from 213.39 um to 249.49 um. The power grid's stage moves each load pin that falls on the track of an M7 strap to the nearest free track (22 pins), so neighbouring load pins can stand 0.128 to 0.768 um apart; the LEF abstract gives every position.
 
 The full pin list with coordinates is in the LEF abstract. The top's layout flow writes it at its last stage (``flow/top/final.tcl``) to ``build/edgecheck/edgecheck.lef`` and copies it into the views. ``flow/top/pins.tcl`` places the pins.
 
@@ -156,7 +156,7 @@ Each budget is the share of the period that the processor uses outside the engin
      - held at 0
      - held at 1
 
-The release run met every budget in both modes at SS, TT and FF. Over all paths the worst setup slack was +17.5 ps (mission, SS) and the worst hold slack +4.9 ps (mission, FF), and shift had +0.77 ns of setup at SS (record Release 1.2 sign-off). Timed flat on the router's parasitics, with every tile linked from its own netlist, the engine has +4.8 ps of setup at SS and +5.3 ps of hold at FF in mission mode, and no failing path in either mode at any corner; on the hand-off parasitics it has +12.8 ps and +4.6 ps. Paths that touch an SRAM are estimates, because the SRAMs have a typical view only, derated by 10% each way for the corners.
+The release run met every budget in both modes at SS, TT and FF. Over all paths the worst setup slack was +22.3 ps (mission, SS) and the worst hold slack +4.1 ps (mission, FF), and shift had +0.77 ns of setup at SS (record Release 1.3 sign-off). Timed flat on the router's parasitics, with every tile linked from its own netlist, the engine has +10.9 ps of setup at SS and +5.1 ps of hold at FF in mission mode, and no failing path in either mode at any corner; on the hand-off parasitics it has +14.4 ps and +4.1 ps. Paths that touch an SRAM are estimates, because the SRAMs have a typical view only, derated by 10% each way for the corners.
 
 Every pin of the block is within the cells' slew limit of 0.32 ns. The top's routed ECO mends each net over it at its driver, with a stronger cell of the same function and, where that is not enough, a buffer halfway to the load (record Top slew ECO). In the release run the worst pin reads 0.301 ns at SS and 0.294 ns at FF (record Release 1.0 sign-off).
 
@@ -219,19 +219,19 @@ The specification holds every cell of the engine to 3% of the supply on each rai
      - value
      - source
    * - static drop at 1.25 times the virus, every cell of the engine solved flat
-     - 2.035% (VDD), 2.351% (VSS); tile cells at most 0.918% (VDD) and 0.869% (VSS)
-     - record Release 1.2 sign-off, estimate
+     - 1.351% (VDD), 1.166% (VSS); tile cells at most 0.629% (VDD) and 0.685% (VSS)
+     - record Release 1.3 sign-off, estimate
    * - static drop of the top alone at 1.25 times the virus, each tile drawing 7.71 mW at its pins
-     - 1.743% (VDD), 2.148% (VSS), against the top's 2.2%
-     - record Release 1.2 sign-off, estimate
+     - 1.221% (VDD), 1.022% (VSS), against the top's 2.2%
+     - record Release 1.3 sign-off, estimate
    * - static drop of the tile alone at 1.25 times the virus, from ideal pins
-     - 0.288% (VDD), 0.279% (VSS), against the tile's 0.8%
-     - record Release 1.2 sign-off, estimate
+     - 0.282% (VDD), 0.273% (VSS), against the tile's 0.8%
+     - record Release 1.3 sign-off, estimate
    * - power under the workload, TT
-     - 161.7 mW, of which 143.7 mW in the eight tiles and the 14 SRAMs
-     - record Release 1.2 sign-off, estimate
+     - 161.8 mW, of which 143.4 mW in the eight tiles (configured at 7.71 mW each) and the 14 SRAMs
+     - record Release 1.3 sign-off, estimate
 
-They are estimates because the SRAMs draw the specification's assumed power on top of their Liberty view (3 mW for a 256x128 macro and 2 mW for a 256x64, read every cycle). In the top's own drop analysis each tile draws 7.71 mW at its power pins, the tile's power in the workload's 3,000-cycle window (record Release 1.2 sign-off). The flat solve loads each tile copy's cells one by one with the tile run's power, scaled by that copy's own test count in the same window of the top's workload, so each copy draws its share of the engine's work. The flat solve leaves 0.97 points (VDD) and 0.65 points (VSS) of the 3% unused, which is headroom and not an allocation.
+They are estimates because the SRAMs draw the specification's assumed power on top of their Liberty view (3 mW for a 256x128 macro and 2 mW for a 256x64, read every cycle). In the top's own drop analysis each tile draws 7.71 mW at its power pins, the tile's power in the workload's 3,000-cycle window at release 1.2; its own run now measures 7.60 mW, so the top's figures are slightly high. The flat solve loads each tile copy's cells one by one with the tile run's power, scaled by that copy's own test count in the same window of the top's workload, so each copy draws its share of the engine's work. The flat solve leaves 1.65 points (VDD) and 1.83 points (VSS) of the 3% unused, which is headroom and not an allocation.
 
 Resets
 ------
@@ -433,9 +433,7 @@ Open items
 - The SRAMs are the kit's placeholder macros, with an abstract LEF, a typical-only Liberty view and no layout. Their paths are timed on that view with a 10% derate each way, the power and drop figures take their assumed power, the block's GDS leaves them empty, and design-rule and layout checks take them as boxes with pins. Every figure that rests on them is an estimate. The real macros need new views, a new layout run and a new drop solve.
 - The plan gives the whole 3% drop limit to the engine and none to the package or the processor's grid. The processor team must either set a limit for those above the engine's 3% or agree a share of the engine's unused headroom (Supply).
 - The drop is static only. No dynamic drop was solved and current density was not judged.
-- Flat timing reads one RC extraction for every corner, because the kit has one set of rules, and analyses no crosstalk.
-- Flat timing's setup margin is thin: +2.6 ps at SS on the router's parasitics and +10.8 ps on the hand-off parasitics (Port budgets). Its hold at FF is +10.2 ps and +9.8 ps. Any change to the layout of either level must be timed flat again before hand-off.
-- The top's tree puts about 5,080 hold buffers into the spine (record Clock margins), which is high. Most sit on the spine's link registers into the tiles, whose hold time is the tile's own clock latency, on the input ports, whose capture clock carries the 5% derate over the whole insertion, and between the register tree's gated branches. The eight edge-table slot gates each clock 261 registers spread over most of the spine, and the tree pads every other register to match their branches. A copy of such a gate beside each group of its registers is the cure, but a copy made by hand left both levels' final-netlist proofs without an answer, so none was kept.
-- The tile's node buffer selects its words by a four-bit tag from twelve entries, so the RTL gives x for tags 12 to 15, which are never given out. The tile's final-netlist proof therefore lets an x of the RTL take any value (record Tile final-netlist proof after the walk change). The RTL fix, a select over the twelve entries only, waits for the next RTL change.
-- The top's design-rule check ran on a sample of 313 of its 1,564 windows, and it did not judge 278,130 markers in 17 rules that the kit's stock blocks break too. The kit has no layout-versus-schematic deck, so that check traces metal and vias to the cells' pins without extracting devices, and it has no antenna rules.
-- The die-area goal caps the block at 167,164 um2, the outline before the spine came down to 120 um, and the present outline lies 13,238 um2 inside it. Any change of outline moves the west pins, changes the bump count and needs a new feed list.
+- Flat timing reads one RC extraction for every corner, because the kit has one set of rules, and analyses no crosstalk. Any change to the layout of either level must be timed flat again before hand-off.
+- The top's design-rule check ran on a sample of its windows. The kit has no layout-versus-schematic deck, so that check traces metal and vias to the cells' pins without extracting devices, and it has no antenna rules.
+- A metal-only ECO on the spares is timed by the ECO stage but not proved: its final-netlist proof needs the patched RTL and a map from each new register to its spare flop, and a flop it uses stays off the scan chains unless the ECO stitches it in (Spare cells and metal-only ECOs).
+- The die-area goal caps the block at 167,164 um2 and the present outline lies 4,846 um2 inside it. Any change of outline moves the west pins, changes the bump count and needs a new feed list.

@@ -362,7 +362,7 @@ Floorplan
 Tile
 ~~~~
 
-A tile is square and placed at 68% utilisation. Its side follows from the synthesized cell area, scan flops included, times 1.04 for taps, port buffers and repair: 6,467 um2 of cells gives a core of 106.11 um and a die of 108.27 um. Every pin sits on M5 along the spine-facing edge, which is the south edge in the tile's own frame, three tracks apart. core_clk is at the west end, so that in both rows the clock pin is the corner nearest the clock entry. Then come the reset and test pins, the configuration bus and the task bus, the node request and response pins in the middle of the edge, and the result pins. One pin map serves every copy, so the node pins are centred to keep the farthest tile's node bus short. Tile signals use M1 to M6.
+A tile is square and placed at 68% utilisation. Its side follows from the synthesized cell area, scan flops included, times 1.04 for taps, port buffers and repair, plus its spare cells: 7,111.6 um2 of cells and 84.0 um2 of spares give a core of 105.03 um and a die of 107.19 um (record Release 1.3 sign-off). Every pin sits on M5 along the spine-facing edge, which is the south edge in the tile's own frame, three tracks apart. core_clk is at the west end, so that in both rows the clock pin is the corner nearest the clock entry. Then come the reset and test pins, the configuration bus and the task bus, the node request and response pins in the middle of the edge, and the result pins. One pin map serves every copy, so the node pins are centred to keep the farthest tile's node bus short. Tile signals use M1 to M6.
 
 Top
 ~~~
@@ -371,7 +371,7 @@ Four tiles stand in each row, tiles 0 to 3 in the south row from west to east an
 
 The spine runs the full die width between the rows and is 134 um tall. Its 14 macros stand upright in one row, never rotated (R0 or MY). From west to east: the port logic, APB, MBIST controller and synchronisers, the two edge-queue banks stacked in one column (a 256x64 macro is only 42 um tall), the four vertex-table banks in two back-to-back pairs, the edge table, scheduler and pose unit, tree banks 0 to 2, the crossbar column, and tree banks 3 to 7. The edge queue and vertex table thus stand next to the west-edge ports that feed them.
 
-The node buses set the rest. Each tile's node pins sit in the middle of its spine-facing edge, so the four pin groups of a row lie about 116 um apart, and every bus runs from its group to the crossbar. Each tree bank stands alone with its pins towards the crossbar, so no bank's data has to pass over its own macro. The crossbar column runs from bank 2 to 25 um east of the node pins of tiles 2 and 6 (about 113 um), and banks 3 to 7 stand east of it with 10 um pin columns, in the east end that release 1.2 left empty. The longest node bus, from tile 0 or 4 to the middle of the crossbar column, is about 262 um, and the floorplan check holds it to 270 um. The tile's port budget (Timing budgets) allowed for 250 um; at 270 um the outside of a port path takes about 356 ps of the 500 ps budget, which still leaves over 90 ps in hand. The load port stands in the crossbar column too, under its north-edge pins, which lie centred on the die.
+The node buses set the rest. Each tile's node pins sit in the middle of its spine-facing edge, so the four pin groups of a row lie about 116 um apart, and every bus runs from its group to the crossbar. Each tree bank stands alone with its pins towards the crossbar, so no bank's data has to pass over its own macro. The crossbar column runs from bank 2 to 25 um east of the node pins of tiles 2 and 6 (about 113 um), and banks 3 to 7 stand east of it with 10 um pin columns, in the east end that release 1.2 left empty. The longest node bus, from tile 0 or 4 to the middle of the crossbar column, is 262.3 um, and the floorplan check holds it to 270 um. The tile's port budget (Timing budgets) allowed for 250 um; at 270 um the outside of a port path takes about 356 ps of the 500 ps budget, which still leaves over 90 ps in hand. The load port stands in the crossbar column too, under its north-edge pins, which lie centred on the die.
 
 Only M6 runs east-west over the macro row, so every bus into the crossbar passes over the bank beside the crossbar on M6 or in the bands above and below the macro row. In release 1.2, with four banks on each side and the crossbar column 26 um wide, those two banks and the bands beside them held nearly all of the 3,803 tracks of overflow that global routing left (record Release 1.3 sign-off). On the east side, tiles 2 and 6 now reach the crossbar without crossing a bank, and the eastward buses cross bank 3 only for tiles 3 and 7 and banks 4 to 7. Bank 3 moved east as well, because with it west of the crossbar the overflow gathered at its pin edge in three runs of four. Bank 3's read data leaves its west edge in the lowest 37 um of the macro; 12 um from tile 2's node pins it met that tile's bus in the south band, and 25 um clears it.
 
@@ -457,18 +457,18 @@ Hold repair pads only the paths that miss its margin. A repair that also kept sl
      - flat engine at SS
    * - insertion delay, clock pin to any flop
      - 650 ps, and 620 ps with the late derate to keep 30 ps in hand
-     - 558.4 ps, 597.0 ps with the late derate
+     - 535.2 ps, 573.7 ps with the late derate
    * - skew within a tile
      - 60 ps
-     - 29.3 ps (24.0 ps at FF)
+     - 32.7 ps (24.5 ps at FF)
    * - skew across the engine
      - 120 ps
-     - 60.7 ps (33.7 ps at FF)
+     - 59.8 ps (36.0 ps at FF)
    * - port registers from the mean arrival
      - 5% of the period (48 ps)
-     - 23.1 ps (top, SS), 11.0 ps (tile, FF)
+     - 13.9 ps (top, SS), 15.0 ps (tile, SS)
 
-The figures are those of record Release 1.2 sign-off, measured flat on the routed engine (``make flat-clock``). The latest flop is a tree bank's return register in the spine, 558.4 ps after the pin at SS and 597.0 ps with the late derate, 23 ps inside the 620 ps the plan aims for. The spine's registers now follow the tiles' flops, so the tile's latency and the top's path to its pin set the insertion together.
+The figures are those of record Release 1.3 sign-off, measured flat on the routed engine (``make flat-clock``); the port-register window is sign-off's. The latest flop is a register of the in-flight table in the spine, 535.2 ps after the pin at SS and 573.7 ps with the late derate, 46 ps inside the 620 ps the plan aims for. The spine's registers now follow the tiles' flops, so the tile's latency and the top's path to its pin set the insertion together.
 
 Power
 -----
@@ -492,7 +492,7 @@ The drop limit of 3% a rail at 1.25 times the virus power is shared between the 
 
 Each level keeps at least 10% of its share in hand, so that an ECO that wakes spares, or an SRAM that draws a little more than its model, does not cross it: the top at most 1.584% a rail at the virus, the tile at most 0.576%, and the flat engine at most 2.7% at 1.25 times the virus.
 
-In release 1.2 the top's worst drop was 1.718% on VSS at the virus, at a clock leaf buffer beside tree bank 6, where the nearest VSS bumps are about 35 um away. Most of that drop lay in the thin top metals between the bumps and the spine. The top's M8 and M9 straps are therefore 1.4 um wide every 5 um for each net, VDD and VSS 2.5 um apart, where release 1.2 had 1.6 um every 10 um. That is twice the metal on both layers and four straps of each net under every bump landing, and 1.4 um is the widest strap that keeps the 1 um spacing that the rules ask between straps wider than 1 um. On a trial build of the new floorplan the drop at the virus went from 1.24% to 1.06% on VDD and from 1.38% to 0.76% on VSS. Signals stop at M7, so this change takes no signal track. M2 to M7 keep the straps of release 1.2, so no M2 to M6 track is taken from the node buses or the test-unit rows. The clock buffers of 16x and more that stood within 2 um of an SRAM's side are still moved 3 um away by the top's routed ECO.
+In release 1.2 the top's worst drop was 1.718% on VSS at the virus, at a clock leaf buffer beside tree bank 6, where the nearest VSS bumps are about 35 um away. Most of that drop lay in the thin top metals between the bumps and the spine. The top's M8 and M9 straps are therefore 1.4 um wide every 5 um for each net, VDD and VSS 2.5 um apart, where release 1.2 had 1.6 um every 10 um. That is twice the metal on both layers and four straps of each net under every bump landing, and 1.4 um is the widest strap that keeps the 1 um spacing that the rules ask between straps wider than 1 um. On a trial build of the new floorplan the drop at the virus went from 1.24% to 1.06% on VDD and from 1.38% to 0.76% on VSS. In the release run the top reads 0.977% (VDD) and 0.818% (VSS) at the virus, the tile 0.226% and 0.218%, and the flat engine 1.351% and 1.166% at 1.25 times the virus (record Release 1.3 sign-off). Signals stop at M7, so this change takes no signal track. M2 to M7 keep the straps of release 1.2, so no M2 to M6 track is taken from the node buses or the test-unit rows. The clock buffers of 16x and more that stood within 2 um of an SRAM's side are still moved 3 um away by the top's routed ECO.
 
 The virus is the bench's workload run. The SRAMs draw 3 mW each (256x128) and 2 mW (256x64), read every cycle. Its figures are averages over the run's measured window, which lies inside the tiles' walks. Every test unit busy and every bank read in every cycle cannot hold at the start and end of each walk, where the root's 16 spheres take six cycles and the last reads drain, so the goals ask for 93.75% of the ceiling. The scheduler stays full in that window: every tile holds at least one task in every cycle and both of its tasks in at least 99% of the cycles, counted at the tile ports as tasks sent less results returned. A tile is one task short for nine cycles after each result (spine result register, in-flight entry, pick, pose, task register and transport register), so all eight hold two at once in about 98.5% of the cycles.
 

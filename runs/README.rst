@@ -303,3 +303,30 @@ One row a run that decided something. WNS, TNS and hold are at SS from the flow'
      -
      -
      -
+   * - Release 1.3 sign-off
+     - tile
+     - GDS with 9 spare groups, whole sign-off with the release bars: PASS
+     - +20.0 (sign-off)
+     - 0
+     - +4.2 at SS (sign-off)
+     - 0
+     - 0
+     - 7,851
+   * - Release 1.3 sign-off
+     - top
+     - GDS with 53 spare groups, whole sign-off with the release bars: PASS
+     - +22.3 (sign-off)
+     - 0
+     - +4.1 at FF (sign-off)
+     - 22
+     - 0
+     - 9,197 (spine)
+   * - Release 1.3 sign-off
+     - engine, flat
+     - flat timing, clock at SS and FF, and drop; hand-off timing met at every corner in both modes
+     - +10.9 (+14.4 on the hand-off parasitics)
+     - 0
+     - +5.1 at FF (+4.1 on the hand-off parasitics)
+     -
+     -
+     -
