@@ -92,6 +92,36 @@ module mbist_tb;
     $display("%t: %s", $realtime, message);
   endfunction
 
+`ifdef EC_SYNC_LATE
+  // STATUS watch
+  // We take the register file's STATUS vector at every pclk edge, as a read in that cycle
+  // would, because a late synchroniser can leave a wrong value there for one cycle only.
+  bit busy_watched = 1'b0;
+  bit watch_failed = 1'b0;
+  logic [8:0] watched;
+  string problem;
+
+  always @(posedge pclk) begin
+    if (presetn === 1'b1 && !watch_failed) begin
+      watched = dut.u_apb.status;
+      problem = "";
+      if ($isunknown(watched[MBIST_FAIL:MBIST_BUSY]))
+        problem = $sformatf("STATUS %03h has an unknown MBIST bit", watched);
+      else if (watched[MBIST_DONE] && watched[MBIST_FAIL] != (expected_result != 0))
+        problem = $sformatf("STATUS %03h has MBIST_DONE set with MBIST_FAIL %b, the result gives %b",
+                            watched, watched[MBIST_FAIL], expected_result != 0);
+      else if (busy_watched && !watched[MBIST_BUSY] && !watched[MBIST_DONE])
+        problem = $sformatf("STATUS %03h has MBIST_BUSY and MBIST_DONE clear after MBIST_BUSY was set", watched);
+      if (problem != "") begin
+        report(problem);
+        watch_failed = 1'b1;
+      end
+      if (watched[MBIST_BUSY])
+        busy_watched = 1'b1;
+    end
+  end
+`endif
+
   // APB access
   // pready and prdata are looked at in the low half of the access phase, and the access is
   // closed just after the rising edge that completes it.
