@@ -59,6 +59,14 @@ package ec_bench_pkg;
   localparam int MBIST_RACE_FIRST = 22;
   localparam int MBIST_RACE_ATTEMPTS = 8;
 
+  // Load port closing: its causes, the reserved word's first offer in core
+  // cycles after the trigger, and the attempts to meet the closing cycle
+  localparam int CLOSE_BY_HOLD = 0;
+  localparam int CLOSE_BY_PRESETN = 1;
+  localparam int CLOSE_BY_MBIST = 2;
+  localparam int CLOSE_FIRST_OFFER = 150;
+  localparam int CLOSE_ATTEMPTS = 6;
+
   // queue tests of the random runs
   localparam int FULL_RATE_EDGES = 16;
   localparam int FULL_QUEUE_VERDICTS = 24;
@@ -151,6 +159,15 @@ package ec_bench_pkg;
     logic [11:0]  load_addr_queue [$];
     logic [127:0] load_data_queue [$];
     longint       last_load_cycle = 0;
+    logic [127:0] last_load_data = '0;
+    int           reserved_loads = 0;
+    longint       load_from_cycle = 0;
+
+    // the cycle in which load_ready last fell, and the first cycle of the word on offer
+    longint       load_close_cycle = 0;
+    longint       load_offer_cycle = 0;
+    bit           load_ready_before = 1'b0;
+    bit           load_offer_held = 1'b0;
 
     // port monitors
     bit     monitors_on = 1'b0;
@@ -184,6 +201,10 @@ package ec_bench_pkg;
 
     function void set_source_from(longint first_cycle);
       source_from_cycle = first_cycle;
+    endfunction
+
+    function void set_load_from(longint first_cycle);
+      load_from_cycle = first_cycle;
     endfunction
 
     function void set_refill(int kind, int limit = 0);
@@ -445,8 +466,18 @@ package ec_bench_pkg;
           void'(load_addr_queue.pop_front());
           void'(load_data_queue.pop_front());
           last_load_cycle = cycle;
+          last_load_data = load_data;
+          if (load_addr >= 12'hC00)
+            reserved_loads++;
         end
       end
+
+      if (load_ready !== 1'b1 && load_ready_before)
+        load_close_cycle = cycle;
+      if (load_valid && !load_offer_held)
+        load_offer_cycle = cycle;
+      load_ready_before = load_ready === 1'b1;
+      load_offer_held = load_valid && load_ready !== 1'b1;
 
       load_next_valid = load_valid;
       load_next_addr = load_addr;
@@ -458,7 +489,8 @@ package ec_bench_pkg;
         case (load_mode)
           PORT_RUN: begin
             load_offer_probe = 1'b0;
-            load_next_valid = load_addr_queue.size() > 0 && !chance(load_random, load_gap_pct);
+            load_next_valid = load_addr_queue.size() > 0 && !chance(load_random, load_gap_pct) &&
+                              cycle >= load_from_cycle;
             if (load_next_valid) begin
               load_next_addr = load_addr_queue[0];
               load_next_data = load_data_queue[0];
@@ -1458,6 +1490,247 @@ package ec_bench_pkg;
       check_counters("after refused writes");
     endtask
 
+    // Load port closing. A word offered in the cycle in which load_ready falls
+    // is not transferred and must not be written. The cause closes the port:
+    // HOLD cleared, a presetn pulse, or an accepted MBIST start.
+    task close_load_port(input int cause);
+      case (cause)
+        CLOSE_BY_HOLD:
+          set_hold(1'b0);
+        CLOSE_BY_PRESETN: begin
+          assert_apb_reset();
+          wait_pclk_cycles(3);
+          release_apb_reset();
+        end
+        default:
+          apb_write(ADDR_CMD, CMD_MBIST_START);
+      endcase
+    endtask
+
+    function string cause_name(int cause);
+      case (cause)
+        CLOSE_BY_HOLD: return "HOLD cleared";
+        CLOSE_BY_PRESETN: return "a presetn pulse";
+        default: return "an MBIST start";
+      endcase
+    endfunction
+
+    // A pclk edge whose phase against core_clk lies in a window, so that a
+    // crossing takes the same number of core cycles in attempts that share it
+    task wait_core_phase(input real low, input real high, output real phase);
+      do begin
+        wait_pclk_cycles(1);
+        phase = ($realtime - core_edge_ns) / period_ns;
+      end while (phase < low || phase > high);
+    endtask
+
+    task wait_load_ready(input string when);
+      longint start = cycle;
+      while (load_ready !== 1'b1) begin
+        wait_core_cycles(1);
+        if (cycle - start > 2000) begin
+          fail($sformatf("load_ready did not rise %s", when));
+          return;
+        end
+      end
+    endtask
+
+    // The DMA writes node 0 in every cycle, the root and a leaf that every
+    // sphere touches in turn, while one free edge waits under HOLD. Its verdict
+    // and that of a copy sent long afterwards must follow the last word
+    // transferred, not the one offered when the port closed.
+    task node_stream_against_close(input int cause, input int free_edge);
+      logic [127:0] everything_leaf;
+      expect_t      expected;
+      longint       posted;
+      int           id;
+      string        last_word;
+
+      everything_leaf = '0;
+      everything_leaf[47:0] = {3{16'h8000}};
+      everything_leaf[95:48] = {3{16'h7FFF}};
+      everything_leaf[110] = 1'b1;
+
+      set_hold(1'b1);
+      wait_status_bit(IDLE, 1'b1, "IDLE");
+      queue_case_edges(free_edge, 1);
+      id = int'(edge_queue[$][47:32]);
+      stream(0, 100);
+      while (edge_queue.size() > 0 || edge_valid)
+        wait_core_cycles(1);
+      set_source_mode(PORT_IDLE);
+
+      wait_load_ready("for the node stream");
+      for (int k = 0; k < 1000; k++) begin
+        load_addr_queue.push_back(12'h000);
+        load_data_queue.push_back(k % 2 ? everything_leaf : scene.nodes[0]);
+      end
+      set_load_mode(PORT_RUN);
+      wait_core_cycles(9);
+      posted = cycle;
+
+      // The verdict can follow the closing within a few hundred cycles, so its
+      // expectation is set as soon as the port has closed.
+      fork
+        close_load_port(cause);
+        begin
+          while (load_close_cycle <= posted)
+            wait_core_cycles(1);
+          expected = '0;
+          if (last_load_data === scene.nodes[0]) begin
+            last_word = "the root";
+            expected = scene.expects[free_edge];
+          end else begin
+            last_word = "the leaf";
+            expected = {1'b1, {256{1'b1}}};
+          end
+          if (awaiting.exists(id))
+            awaiting[id] = expected;
+          while (load_addr_queue.size() > 1) begin
+            void'(load_addr_queue.pop_back());
+            void'(load_data_queue.pop_back());
+          end
+          set_load_mode(PORT_IDLE);
+        end
+      join
+      $display("node 0 stream closed by %s %0d cycles after the trigger, last word transferred: %s",
+               cause_name(cause), load_close_cycle - posted, last_word);
+      wait_for_verdicts({"the edge after the node stream closed by ", cause_name(cause)});
+
+      wait_core_cycles(1000);
+      queue_case_edges(free_edge, 1);
+      edge_expect_queue[$] = expected;
+      stream(0, 100);
+      wait_for_verdicts({"the edge sent long after the node stream closed by ", cause_name(cause)});
+
+      // the held word goes in, then the root again
+      set_hold(1'b1);
+      wait_status_bit(IDLE, 1'b1, "IDLE");
+      while (load_addr_queue.size() > 0 || load_valid)
+        wait_core_cycles(1);
+      load_addr_queue.push_back(12'h000);
+      load_data_queue.push_back(scene.nodes[0]);
+      run_loads("root restore after the node stream");
+      set_hold(1'b0);
+    endtask
+
+    // A reserved word is offered from a chosen cycle after the trigger. The
+    // first attempt offers it late and finds the cycle in which load_ready
+    // falls, and the next ones offer it in that very cycle, triggered at about
+    // the same phase against core_clk. LOAD_ERROR must then stay clear until
+    // the port opens again and the word goes in.
+    task reserved_word_against_close(input int cause);
+      logic [31:0] status;
+      longint      posted;
+      int          offset;
+      int          closed;
+      int          taken_before;
+      bit          taken;
+      bit          hit;
+      logic [11:0] address;
+      real         phase;
+      real         aim;
+      string       outcome;
+
+      offset = CLOSE_FIRST_OFFER;
+      hit = 1'b0;
+      for (int attempt = 0; attempt < CLOSE_ATTEMPTS && !hit; attempt++) begin
+        set_hold(1'b1);
+        wait_status_bit(IDLE, 1'b1, "IDLE");
+        wait_load_ready("before a reserved word");
+        address = 12'hC00 + 12'(attempt);
+
+        if (attempt == 0)
+          wait_core_phase(0.1, 0.8, phase);
+        else
+          wait_core_phase(aim - 0.08, aim + 0.08, phase);
+        aim = phase;
+        posted = cycle;
+        taken_before = reserved_loads;
+        load_addr_queue.push_back(address);
+        load_data_queue.push_back('0);
+        set_load_from(posted + offset - 1);
+        set_load_mode(PORT_RUN);
+        close_load_port(cause);
+        while (load_close_cycle <= posted || cycle <= posted + offset + 1) begin
+          wait_core_cycles(1);
+          if (cycle - posted > 2000) begin
+            fail($sformatf("load_ready did not fall after %s", cause_name(cause)));
+            return;
+          end
+        end
+        closed = int'(load_close_cycle - posted);
+        taken = reserved_loads != taken_before;
+        hit = !taken && load_offer_cycle == load_close_cycle;
+        outcome = "held";
+        if (taken)
+          outcome = "transferred";
+        else if (hit)
+          outcome = "held from the closing cycle";
+        $display("reserved word offered %0d cycles after %s, load_ready fell after %0d: %s", offset,
+                 cause_name(cause), closed, outcome);
+
+        wait_pclk_cycles(20);
+        read_status(status);
+        if (!taken && status[LOAD_ERROR] !== 1'b0)
+          fail($sformatf({"STATUS.LOAD_ERROR is set after %s, though the reserved load offered from cycle %0d ",
+                          "was never transferred (load_ready fell in cycle %0d)"}, cause_name(cause), offset, closed));
+        if (taken && cause != CLOSE_BY_PRESETN && status[LOAD_ERROR] !== 1'b1)
+          fail("STATUS.LOAD_ERROR is clear after a reserved load was transferred");
+
+        // the word goes in once the port opens again
+        if (cause == CLOSE_BY_MBIST) begin
+          wait_status_bit(MBIST_DONE, 1'b1, "MBIST_DONE", 5000);
+          wait_status_bit(MBIST_BUSY, 1'b0, "MBIST_BUSY", 50);
+        end else begin
+          set_hold(1'b1);
+          wait_status_bit(IDLE, 1'b1, "IDLE");
+        end
+        while (load_addr_queue.size() > 0 || load_valid) begin
+          wait_core_cycles(1);
+          if (cycle - posted > 20000) begin
+            fail("the held reserved load never went in");
+            break;
+          end
+        end
+        set_load_mode(PORT_IDLE);
+        set_load_from(0);
+        if (!taken) begin
+          wait_pclk_cycles(8);
+          expect_status_bit(LOAD_ERROR, 1'b1, "LOAD_ERROR after the held reserved load went in");
+        end
+        apb_write(ADDR_CMD, CMD_CLEAR_ERRORS);
+        wait_pclk_cycles(4);
+        expect_status_bit(LOAD_ERROR, 1'b0, "LOAD_ERROR after CLEAR_ERRORS");
+        offset = closed;
+      end
+      if (!hit)
+        fail($sformatf("no reserved load was offered in the cycle in which load_ready fell after %s",
+                       cause_name(cause)));
+    endtask
+
+    task test_load_close();
+      int free_edge = -1;
+      setup_case("smoke");
+      foreach (scene.expects[k])
+        if (free_edge < 0 && !scene.expects[k][256])
+          free_edge = k;
+      node_stream_against_close(CLOSE_BY_HOLD, free_edge);
+      node_stream_against_close(CLOSE_BY_PRESETN, free_edge);
+      for (int cause = CLOSE_BY_HOLD; cause <= CLOSE_BY_MBIST; cause++)
+        reserved_word_against_close(cause);
+
+      // reload after MBIST, and the free edge again
+      set_hold(1'b1);
+      wait_status_bit(IDLE, 1'b1, "IDLE");
+      load_memories();
+      set_hold(1'b0);
+      queue_case_edges(free_edge, 1);
+      stream(20, 80);
+      wait_for_verdicts("after the load port tests");
+      check_counters("after the load port tests");
+    endtask
+
     task run();
       if (test_name == "random")
         $display("test %s, case %s, seed %0d, core_clk %0.3f ns", test_name, case_name, seed, period_ns);
@@ -1471,8 +1744,12 @@ package ec_bench_pkg;
         "core_reset": test_core_reset();
         "apb_reset":  test_apb_reset();
         "workload":   test_workload();
-        "update":     test_update();
+        "update": begin
+          test_update();
+          test_load_close();
+        end
         "full_tree":  test_full_tree();
+        "load_close": begin reset_both(); test_load_close(); end
         "bank_conflict", "thin_odd":
           run_case(test_name, 20, 80);
         "reuse":
