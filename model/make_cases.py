@@ -1,6 +1,7 @@
 """Writes the test cases under tests/cases/ from fixed seeds."""
 
 import argparse
+import functools
 import itertools
 import math
 import os
@@ -1125,6 +1126,83 @@ def case_workload():
     return builder
 
 
+# updates against traffic
+
+def judged_elsewhere(chosen, builder, max_tests, min_starts=96):
+    """The chosen edges that are cheap on another scene too.
+
+    An edge is cheap there when it is free within max_tests tests, or when it
+    collides over much of its length, because the engine then ends it soon
+    after its first depth-8 hit.
+    """
+    pairs = [(start_pose, end_pose) for start_pose, end_pose, *_ in chosen]
+    return [item for item, (result, stats) in zip(chosen, builder.judge_many(pairs))
+            if len(result) >= min_starts or (not result and len(stats) <= max_tests)]
+
+
+def shared_edges(builders, rng, chosen):
+    """Both builders take the same vertices and edges, each with its own verdicts."""
+    identifiers = identifier_stream(rng, sequential=True)
+    pairs = [(start_pose, end_pose) for start_pose, end_pose, *_ in chosen]
+    judged = [builder.judge_many(pairs) for builder in builders]
+    for k, (start_pose, end_pose) in enumerate(pairs):
+        identifier = next(identifiers)
+        for builder, results in zip(builders, judged):
+            start_index = builder.add_vertex(start_pose, index=16 + 2 * k)
+            end_index = builder.add_vertex(end_pose, index=17 + 2 * k)
+            builder.add_edge(start_index, end_index, identifier, *results[k])
+
+
+def pick(builder, other, rng, count, collide, step, max_tests=40, **options):
+    """Edges that collide on one scene (or are free there within max_tests tests) and are cheap on the other."""
+    chosen = []
+    while len(chosen) < count:
+        found = select_edges(builder, rng, count - len(chosen), collide, step,
+                             max_tests=None if collide else max_tests, **options)
+        chosen += judged_elsewhere(found, other, max_tests)
+    return chosen
+
+
+# A presetn in the middle of a tree update leaves the banks with part of each
+# tree. Tree a is the chain 0 -> 1 -> 2 and tree b the chain 0 -> 2 -> 1, and
+# every inner box covers the whole space. Once node 2 of b is written over a,
+# nodes 1 and 2 name each other and every sphere touches both, so the walk of
+# any pose loops. Node 2 of a and node 1 of b are the leaves, a table and a
+# block standing on it, so that some edges collide on one tree alone.
+CUT_TABLE = box_mm((-400, -800, -140), (1000, 800, -100))
+CUT_BLOCK = box_mm((250, -250, -100), (650, 250, 350))
+
+
+def cut_update_nodes(first, second, leaf):
+    nodes = [0] * model.NODES
+    nodes[0] = model.encode_node(*WORLD, first, 1, leaf=False)
+    nodes[first] = model.encode_node(*WORLD, second, 1, leaf=False)
+    nodes[second] = model.encode_node(*leaf)
+    return nodes
+
+
+@functools.lru_cache(maxsize=None)
+def cut_update_cases():
+    rng = random.Random(1111)
+    arm = make_arm(rng)
+    first = CaseBuilder("cut_update_a", arm, cut_update_nodes(1, 2, CUT_TABLE))
+    second = CaseBuilder("cut_update_b", arm, cut_update_nodes(2, 1, CUT_BLOCK))
+    chosen = pick(second, first, rng, 2, True, 0.35, min_starts=96)
+    chosen += pick(second, first, rng, 2, False, 0.015, max_tests=1)
+    chosen += pick(first, second, rng, 2, True, 0.35, min_starts=96)
+    rng.shuffle(chosen)
+    shared_edges((first, second), rng, chosen)
+    return first, second
+
+
+def case_cut_update_a():
+    return cut_update_cases()[0]
+
+
+def case_cut_update_b():
+    return cut_update_cases()[1]
+
+
 CASES = {
     "smoke": case_smoke,
     "random_a": case_random_a,
@@ -1139,6 +1217,8 @@ CASES = {
     "order_hold": case_order_hold,
     "list_fill": case_list_fill,
     "workload": case_workload,
+    "cut_update_a": case_cut_update_a,
+    "cut_update_b": case_cut_update_b,
 }
 
 

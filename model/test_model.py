@@ -15,7 +15,8 @@ import make_cases
 
 CASES_DIR = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
 CASE_NAMES = ("smoke", "random_a", "random_b", "full_tree", "store_fill", "bank_conflict", "thin_odd",
-              "list_fill", "reuse", "order_hold", "workload", "random_a_count", "random_b_count")
+              "list_fill", "reuse", "order_hold", "workload", "random_a_count", "random_b_count",
+              "cut_update_a", "cut_update_b")
 GUARD_LIMIT = model.GUARD - 1
 
 # count cases and the random cases whose arm they keep
@@ -284,6 +285,17 @@ class CaseFileTest(unittest.TestCase):
         case.tree.words[2046] = 0
         with self.assertRaises(AssertionError):
             check_full_tree(case)
+
+    def test_cut_update_leaves_a_loop(self):
+        first = model.Case(os.path.join(CASES_DIR, "cut_update_a"))
+        second = model.Case(os.path.join(CASES_DIR, "cut_update_b"))
+        self.assertEqual(first.edges, second.edges)
+        self.assertEqual(first.vertices, second.vertices)
+        mixed = list(first.tree.words)
+        mixed[2] = second.tree.words[2]
+        centres = model.sphere_centres(first.geometry, first.edge(0).start_angles)
+        with self.assertRaises(ValueError):
+            model.Tree(mixed).walk(centres, np.array(first.geometry.radius) + model.GUARD)
 
     def test_changed_expectation_is_caught(self):
         case = model.Case(os.path.join(CASES_DIR, "smoke"))

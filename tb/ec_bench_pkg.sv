@@ -59,6 +59,10 @@ package ec_bench_pkg;
   localparam int MBIST_RACE_FIRST = 22;
   localparam int MBIST_RACE_ATTEMPTS = 8;
 
+  // A presetn that cuts a tree update leaves a loop in the banks. The engine
+  // reads IDLE 814 ns after HOLD is written again, and we allow about twice that.
+  localparam real CUT_UPDATE_IDLE_NS = 1600.0;
+
   // Load port closing: its causes, the reserved word's first offer in core
   // cycles after the trigger, and the attempts to meet the closing cycle
   localparam int CLOSE_BY_HOLD = 0;
@@ -137,6 +141,9 @@ package ec_bench_pkg;
     int          verdicts_total = 0;
     longint      last_verdict_cycle = 0;
     int          core_reset_events = 0;
+
+    // Edges judged on a mixed tree need only one verdict under their own identifier
+    bit          any_verdict [int];
 
     // edge source
     int          source_mode = PORT_IDLE;
@@ -349,6 +356,12 @@ package ec_bench_pkg;
 
       if (word[31:25] != 0)
         fail($sformatf("verdict %08h has reserved bits set", word));
+      if (any_verdict.exists(id)) begin
+        any_verdict.delete(id);
+        if (!word[16] && start != 0)
+          fail($sformatf("free verdict for edge %04h carries start %0d", id, start));
+        return;
+      end
       if (word[16] != expected[256])
         fail($sformatf("edge %04h judged %s, expected %s", id, word[16] ? "collision" : "free",
                        expected[256] ? "collision" : "free"));
@@ -1731,6 +1744,69 @@ package ec_bench_pkg;
       check_counters("after the load port tests");
     endtask
 
+    // The edges of the queue that stand behind a cut tree update are judged
+    // on a mix of two trees, where a verdict means nothing. Each must still
+    // get one verdict under its own identifier.
+    task queue_unjudged_edges(input int first, input int count);
+      int queued = edge_queue.size();
+      queue_case_edges(first, count);
+      for (int k = queued; k < edge_queue.size(); k++)
+        any_verdict[int'(edge_queue[k][47:32])] = 1'b1;
+    endtask
+
+    // A presetn in the middle of a tree update: node 2 of tree b goes in over
+    // tree a, which leaves nodes 1 and 2 naming each other, and the presetn
+    // clears HOLD with edges queued. Once HOLD is set again, the engine must
+    // reach IDLE in a bounded time and open the load port, and after the
+    // update has been run again the queue's new edges get the model's verdicts.
+    task test_cut_update();
+      logic [31:0] status;
+      real         hold_ns;
+      real         idle_ns;
+      bit          idle;
+
+      setup_case("cut_update_a");
+      set_hold(1'b1);
+      wait_status_bit(IDLE, 1'b1, "IDLE");
+      read_case_files("cut_update_b");
+      queue_unjudged_edges(0, scene.edge_total);
+      stream(0, 100);
+      while (edge_queue.size() > 0 || edge_valid)
+        wait_core_cycles(1);
+
+      load_addr_queue.push_back(12'h002);
+      load_data_queue.push_back(scene.nodes[2]);
+      run_loads("node 2 of the new tree");
+      assert_apb_reset();
+      wait_pclk_cycles(3);
+      release_apb_reset();
+
+      hold_ns = $realtime;
+      set_hold(1'b1);
+      idle = 1'b0;
+      while (!idle && $realtime - hold_ns < CUT_UPDATE_IDLE_NS) begin
+        read_status(status);
+        idle = status[IDLE] === 1'b1;
+      end
+      idle_ns = $realtime - hold_ns;
+      if (!idle) begin
+        fail($sformatf("STATUS.IDLE did not return within %0.0f ns of setting HOLD after presetn cut a tree update (STATUS %03h)",
+                       CUT_UPDATE_IDLE_NS, status[8:0]));
+        finish_run();
+      end
+      $display("IDLE read %0.0f ns after HOLD was set again, bound %0.0f ns", idle_ns, CUT_UPDATE_IDLE_NS);
+      wait_load_ready("after the engine was idle again");
+
+      // the update again from its start
+      load_memories();
+      set_hold(1'b0);
+      wait_for_verdicts("the edges queued behind the cut update");
+      queue_all_edges();
+      stream(10, 80);
+      wait_for_verdicts("cut_update_b after the update was run again");
+      check_counters("after the cut update");
+    endtask
+
     task run();
       if (test_name == "random")
         $display("test %s, case %s, seed %0d, core_clk %0.3f ns", test_name, case_name, seed, period_ns);
@@ -1742,7 +1818,10 @@ package ec_bench_pkg;
         "random":     test_random();
         "list_fill":  test_list_fill();
         "core_reset": test_core_reset();
-        "apb_reset":  test_apb_reset();
+        "apb_reset": begin
+          test_apb_reset();
+          test_cut_update();
+        end
         "workload":   test_workload();
         "update": begin
           test_update();
@@ -1750,6 +1829,7 @@ package ec_bench_pkg;
         end
         "full_tree":  test_full_tree();
         "load_close": begin reset_both(); test_load_close(); end
+        "cut_update": begin reset_both(); test_cut_update(); end
         "bank_conflict", "thin_odd":
           run_case(test_name, 20, 80);
         "reuse":
