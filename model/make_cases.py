@@ -433,7 +433,7 @@ def case_random_b():
 
 
 def select_edges(builder, rng, count, collide, step, pose_spread=1.0, batch=16, limit=20000, max_tests=None,
-                 min_starts=1):
+                 min_starts=1, min_tests=1):
     """Edges between free poses whose verdict is a collision (or free) as asked.
 
     A cheap look at the poses at t = 1/4, 1/2 and 3/4 comes first, because a
@@ -457,6 +457,8 @@ def select_edges(builder, rng, count, collide, step, pose_spread=1.0, batch=16, 
             raise RuntimeError(f"{builder.name}: too few edges with collide={collide}")
         for (start_pose, end_pose), (result, stats) in zip(pairs, builder.judge_many(pairs)):
             if (max_tests is not None and len(stats) > max_tests) or (result and len(result) < min_starts):
+                continue
+            if len(stats) < min_tests:
                 continue
             if bool(result) == collide and len(chosen) < count:
                 chosen.append((start_pose, end_pose, result, stats))
@@ -1203,6 +1205,53 @@ def case_cut_update_b():
     return cut_update_cases()[1]
 
 
+# A commit that meets edges in progress. Arm a is a random arm with its
+# spheres listed from the hand down, so that those on frame 1 come last in the
+# commit. Arm b keeps a's joints but for a base link 1.6 m long that points
+# down, and holds all its spheres still on frame 0, high above the base. Its
+# reach words are zero. Each arm alone clears the floor under the table, but
+# once a commit of b has sent its first word, a's spheres on frame 1 stand
+# 1.6 m under the base, in that floor, until their own words come near the end
+# of the commit, so a task in between hits whatever its pose. Ten edges are
+# free on a after three to seven tests, so that their tasks are still running
+# when the commit's first word arrives, and two collide on a over much of
+# their length. Every edge is free on b. The scene is a floor, a table and a
+# block on it, each one leaf, which keeps the walks short.
+RACE_FLOOR = box_mm((-2000, -2000, -2040), (2000, 2000, -1000))
+RACE_DROP_MM = 1600
+
+
+@functools.lru_cache(maxsize=None)
+def commit_race_cases():
+    rng = random.Random(1212)
+    source = make_arm(rng)
+    old = Arm(source.d, source.a, source.twist, source.frame[::-1], source.offset[::-1], source.radius[::-1],
+              source.base)
+    d = list(old.d)
+    d[0] = -RACE_DROP_MM * MM
+    column = [(0, 0, (1000 + 40 * s) * MM) for s in range(model.SPHERES)]
+    new = Arm(d, old.a, old.twist, [0] * model.SPHERES, column, [30 * MM] * model.SPHERES, old.base)
+    assert new.reach == [0] * model.JOINTS
+    assert old.frame[-1] == 1
+
+    nodes, _ = tree_from_leaves([RACE_FLOOR, CUT_TABLE, CUT_BLOCK], 4)
+    first = CaseBuilder("commit_race_a", old, nodes)
+    second = CaseBuilder("commit_race_b", new, nodes)
+    chosen = pick(first, second, rng, 10, False, 0.05, max_tests=7, min_tests=3)
+    chosen += pick(first, second, rng, 2, True, 0.35, min_starts=96)
+    rng.shuffle(chosen)
+    shared_edges((first, second), rng, chosen)
+    return first, second
+
+
+def case_commit_race_a():
+    return commit_race_cases()[0]
+
+
+def case_commit_race_b():
+    return commit_race_cases()[1]
+
+
 CASES = {
     "smoke": case_smoke,
     "random_a": case_random_a,
@@ -1219,6 +1268,8 @@ CASES = {
     "workload": case_workload,
     "cut_update_a": case_cut_update_a,
     "cut_update_b": case_cut_update_b,
+    "commit_race_a": case_commit_race_a,
+    "commit_race_b": case_commit_race_b,
 }
 
 

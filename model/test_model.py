@@ -16,7 +16,7 @@ import make_cases
 CASES_DIR = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
 CASE_NAMES = ("smoke", "random_a", "random_b", "full_tree", "store_fill", "bank_conflict", "thin_odd",
               "list_fill", "reuse", "order_hold", "workload", "random_a_count", "random_b_count",
-              "cut_update_a", "cut_update_b")
+              "cut_update_a", "cut_update_b", "commit_race_a", "commit_race_b")
 GUARD_LIMIT = model.GUARD - 1
 
 # count cases and the random cases whose arm they keep
@@ -296,6 +296,25 @@ class CaseFileTest(unittest.TestCase):
         centres = model.sphere_centres(first.geometry, first.edge(0).start_angles)
         with self.assertRaises(ValueError):
             model.Tree(mixed).walk(centres, np.array(first.geometry.radius) + model.GUARD)
+
+    def test_commit_race_mix_hits(self):
+        first = model.Case(os.path.join(CASES_DIR, "commit_race_a"))
+        second = model.Case(os.path.join(CASES_DIR, "commit_race_b"))
+        self.assertEqual(first.edges, second.edges)
+        self.assertEqual(first.tree.words, second.tree.words)
+        self.assertEqual(second.geometry.reach, [0] * model.JOINTS)
+        for flag, _ in (second.expected(k) for k in range(len(second.edges))):
+            self.assertEqual(flag, 0)
+
+        # every word of b sent up to the frame word of the last sphere
+        last = model.CFG_SPHERE_BASE + 5 * (model.SPHERES - 1)
+        for sent in range(1, last + 1, 3):
+            geometry = model.Geometry(second.geometry.words[:sent] + first.geometry.words[sent:])
+            radii = np.array(geometry.radius) + model.GUARD
+            for index in range(len(first.edges)):
+                edge = first.edge(index)
+                pose = model.midpoint_pose(edge.start_angles, edge.deltas, 128, 1)
+                self.assertTrue(first.tree.walk(model.sphere_centres(geometry, pose), radii)[0])
 
     def test_changed_expectation_is_caught(self):
         case = model.Case(os.path.join(CASES_DIR, "smoke"))

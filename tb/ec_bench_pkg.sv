@@ -71,6 +71,12 @@ package ec_bench_pkg;
   localparam int CLOSE_FIRST_OFFER = 150;
   localparam int CLOSE_ATTEMPTS = 6;
 
+  // commits against HOLD: edges queued for the race, and the orders of the writes
+  localparam int RACE_EDGES = 12;
+  localparam int RACE_CLEAR_THEN_COMMIT = 0;
+  localparam int RACE_COMMIT_THEN_CLEAR = 1;
+  localparam int RACE_CLEAR_SET_COMMIT = 2;
+
   // queue tests of the random runs
   localparam int FULL_RATE_EDGES = 16;
   localparam int FULL_QUEUE_VERDICTS = 24;
@@ -142,8 +148,12 @@ package ec_bench_pkg;
     longint      last_verdict_cycle = 0;
     int          core_reset_events = 0;
 
-    // Edges judged on a mixed tree need only one verdict under their own identifier
+    // Edges judged on a mixed tree need only one verdict under their own
+    // identifier. Edges that may meet either of two geometries have a second
+    // expectation, and we keep which of the two each verdict fits.
     bit          any_verdict [int];
+    expect_t     other_expect [int];
+    bit [1:0]    verdict_fits [int];
 
     // edge source
     int          source_mode = PORT_IDLE;
@@ -327,6 +337,12 @@ package ec_bench_pkg;
       end
     endfunction
 
+    function bit fits(logic [31:0] word, expect_t expected);
+      if (word[16] != expected[256])
+        return 1'b0;
+      return word[16] ? expected[int'(word[24:17])] : word[24:17] == 0;
+    endfunction
+
     function void take_verdict(logic [31:0] word);
       int      id;
       int      start;
@@ -360,6 +376,15 @@ package ec_bench_pkg;
         any_verdict.delete(id);
         if (!word[16] && start != 0)
           fail($sformatf("free verdict for edge %04h carries start %0d", id, start));
+        return;
+      end
+      if (other_expect.exists(id)) begin
+        verdict_fits[id] = {fits(word, other_expect[id]), fits(word, expected)};
+        other_expect.delete(id);
+        if (verdict_fits[id] == 2'b00 && word[16])
+          fail($sformatf("edge %04h judged a collision at start %0d, which neither geometry gives", id, start));
+        else if (verdict_fits[id] == 2'b00)
+          fail($sformatf("edge %04h judged free, which neither geometry gives", id));
         return;
       end
       if (word[16] != expected[256])
@@ -1807,6 +1832,143 @@ package ec_bench_pkg;
       check_counters("after the cut update");
     endtask
 
+    // Commits against HOLD. The queue holds RACE_EDGES edges under HOLD while
+    // the GEO registers hold arm b and arm a is in force. Each order of CTRL
+    // and CMD writes ends with the commit refused, completed with GEO_VALID,
+    // or ended with COMMIT_ERROR and GEO_VALID set. A verdict may fit either
+    // arm, but never neither, and once the outcome is known every verdict of
+    // a refused or failed commit must fit arm a, and the edges sent afterwards
+    // must fit the arm in force.
+    CaseFiles race_new;
+
+    function string race_order_name(int order);
+      case (order)
+        RACE_CLEAR_THEN_COMMIT: return "CTRL cleared, then CMD.COMMIT";
+        RACE_COMMIT_THEN_CLEAR: return "CMD.COMMIT, then CTRL cleared";
+        default: return "CTRL cleared and set again, then CMD.COMMIT";
+      endcase
+    endfunction
+
+    task write_geometry_of(CaseFiles source);
+      for (int k = 0; k < CFG_WORDS; k++)
+        apb_write(ADDR_GEO + 12'(4 * k), {16'h0, source.geometry[k]});
+    endtask
+
+    task queue_race_edges(input int first, input int count, input bit either);
+      int queued = edge_queue.size();
+      queue_case_edges(first, count);
+      if (either)
+        for (int k = queued; k < edge_queue.size(); k++)
+          other_expect[int'(edge_queue[k][47:32])] = race_new.expects[first + k - queued];
+    endtask
+
+    task commit_race(input int order);
+      logic [31:0] status;
+      bit          refused;
+      bit          new_in_force;
+      int          ids [$];
+      string       outcome;
+
+      set_hold(1'b1);
+      wait_status_bit(IDLE, 1'b1, "IDLE");
+      verdict_fits.delete();
+      queue_race_edges(0, RACE_EDGES, 1'b1);
+      foreach (edge_queue[k])
+        ids.push_back(int'(edge_queue[k][47:32]));
+      stream(0, 100);
+      while (edge_queue.size() > 0 || edge_valid)
+        wait_core_cycles(1);
+      wait_core_cycles(8);
+      expect_register(ADDR_QUEUE_LEVEL, RACE_EDGES, "QUEUE_LEVEL before the commit race");
+
+      // back-to-back writes
+      case (order)
+        RACE_CLEAR_THEN_COMMIT: begin
+          set_hold(1'b0);
+          apb_post(1'b1, ADDR_CMD, CMD_COMMIT);
+        end
+        RACE_COMMIT_THEN_CLEAR: begin
+          apb_post(1'b1, ADDR_CMD, CMD_COMMIT);
+          set_hold(1'b0);
+        end
+        default: begin
+          set_hold(1'b0);
+          set_hold(1'b1);
+          apb_post(1'b1, ADDR_CMD, CMD_COMMIT);
+        end
+      endcase
+      refused = apb_response_error === 1'b1;
+      if (order == RACE_CLEAR_THEN_COMMIT && !refused)
+        fail("a commit written right after CTRL.HOLD was cleared completed without apb_pslverr");
+
+      wait_status_bit(COMMIT_BUSY, 1'b0, "COMMIT_BUSY");
+      wait_pclk_cycles(4);
+      read_status(status);
+      new_in_force = 1'b0;
+      if (!refused) begin
+        if (status[COMMIT_ERROR] === 1'b1) begin
+          if (status[GEO_VALID] !== 1'b1)
+            fail($sformatf("STATUS is %03h after a commit that ended with COMMIT_ERROR, expected GEO_VALID set",
+                           status[8:0]));
+        end else if (status[GEO_VALID] === 1'b1) begin
+          new_in_force = 1'b1;
+        end else begin
+          fail($sformatf("STATUS is %03h after a commit, with neither GEO_VALID nor COMMIT_ERROR set", status[8:0]));
+        end
+      end
+      outcome = "ended with COMMIT_ERROR";
+      if (refused)
+        outcome = "was refused";
+      else if (new_in_force)
+        outcome = "completed";
+      $display("%s: the commit %s (STATUS %03h)", race_order_name(order), outcome, status[8:0]);
+
+      set_hold(1'b0);
+      wait_for_verdicts({"the edges queued before ", race_order_name(order)});
+      if (!new_in_force)
+        foreach (ids[k])
+          if (verdict_fits.exists(ids[k]) && !verdict_fits[ids[k]][0])
+            fail($sformatf("edge %04h got the verdict of arm b, though the commit %s", ids[k], outcome));
+
+      // edges sent afterwards, which collide on arm a alone, must fit the arm in force
+      for (int k = 0; k < RACE_EDGES; k++)
+        if (scene.expects[k] != race_new.expects[k]) begin
+          queue_case_edges(k, 1);
+          if (new_in_force)
+            edge_expect_queue[$] = race_new.expects[k];
+        end
+      stream(10, 80);
+      wait_for_verdicts({"the edges sent after ", race_order_name(order)});
+
+      // arm a in force again, and arm b in the GEO registers
+      set_hold(1'b1);
+      wait_status_bit(IDLE, 1'b1, "IDLE");
+      if (status[COMMIT_ERROR] === 1'b1) begin
+        apb_write(ADDR_CMD, CMD_CLEAR_ERRORS);
+        wait_pclk_cycles(4);
+      end
+      if (new_in_force) begin
+        write_geometry_of(scene);
+        commit_geometry();
+        write_geometry_of(race_new);
+      end
+      set_hold(1'b0);
+    endtask
+
+    task test_commit_race();
+      setup_case("commit_race_a");
+      race_new = new();
+      begin
+        string problem = race_new.read_case("commit_race_b");
+        if (problem != "")
+          fail({"case commit_race_b: ", problem});
+      end
+      write_geometry_of(race_new);
+      for (int order = RACE_CLEAR_THEN_COMMIT; order <= RACE_CLEAR_SET_COMMIT; order++)
+        commit_race(order);
+      check_counters("after the commit races");
+    endtask
+
     task run();
       if (test_name == "random")
         $display("test %s, case %s, seed %0d, core_clk %0.3f ns", test_name, case_name, seed, period_ns);
@@ -1826,10 +1988,12 @@ package ec_bench_pkg;
         "update": begin
           test_update();
           test_load_close();
+          test_commit_race();
         end
         "full_tree":  test_full_tree();
         "load_close": begin reset_both(); test_load_close(); end
         "cut_update": begin reset_both(); test_cut_update(); end
+        "commit_race": begin reset_both(); test_commit_race(); end
         "bank_conflict", "thin_odd":
           run_case(test_name, 20, 80);
         "reuse":
