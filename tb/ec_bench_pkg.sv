@@ -624,6 +624,19 @@ package ec_bench_pkg;
     logic [31:0] apb_response_data;
     logic        apb_response_error;
     int          apb_response_waits;
+    real         apb_response_ns;
+
+    // pclk edges at which the completer answered while presetn was low
+    int          apb_answers_in_reset = 0;
+    real         apb_answer_in_reset_ns = 0.0;
+
+    function void apb_port_step(logic presetn_level, logic pready, logic pslverr);
+      if (monitors_on && presetn_level === 1'b0 && (pready === 1'b1 || pslverr === 1'b1)) begin
+        if (apb_answers_in_reset == 0)
+          apb_answer_in_reset_ns = $realtime;
+        apb_answers_in_reset++;
+      end
+    endfunction
 
     task apb_post(input bit write, input logic [11:0] addr, input logic [31:0] wdata);
       apb_request_write = write;
@@ -1969,6 +1982,124 @@ package ec_bench_pkg;
       check_counters("after the commit races");
     endtask
 
+    // APB accesses against presetn. The requester is not reset by presetn, so
+    // an access can start with presetn falling in its setup phase or just
+    // after and staying low for a few pclk cycles. apb_pready must stay low
+    // while presetn is low, and the access completes after the release as if
+    // it had started then.
+    int access_problems = 0;
+
+    task access_against_presetn(input int kind, input int offset, input int length, input int word,
+                                input logic [15:0] value);
+      string       name;
+      bit          write;
+      logic [11:0] address;
+      logic [31:0] data;
+      logic [31:0] expected;
+      logic [31:0] rdata;
+      real         fall_ns;
+      real         rise_ns;
+      bit          cut;
+      string       when;
+      bit          wrong;
+
+      case (kind)
+        0: begin name = "ID read"; write = 1'b0; address = ADDR_ID; data = '0; expected = ID_VALUE; end
+        1: begin name = "CTRL write"; write = 1'b1; address = ADDR_CTRL; data = 32'h1; expected = '0; end
+        2: begin name = "GEO write"; write = 1'b1; address = ADDR_GEO + 12'(4 * word); data = {16'h0, value};
+                 expected = '0; end
+        default: begin name = "EDGE_COUNT read"; write = 1'b0; address = ADDR_EDGE_COUNT; data = '0;
+                       expected = 32'(edges_since_reset); end
+      endcase
+      when = $sformatf("presetn falling %0d pclk cycles after the setup phase began, low for %0d", offset, length);
+
+      wait_pclk_cycles(1);
+      apb_answers_in_reset = 0;
+      fork
+        begin
+          wait_pclk_cycles(1);
+          if (kind == 1)
+            note_hold(1'b1);
+          apb_post(write, address, data);
+        end
+        begin
+          wait_pclk_cycles(offset);
+          assert_apb_reset();
+          fall_ns = $realtime;
+          wait_pclk_cycles(length - 1);
+          release_apb_reset();
+          rise_ns = $realtime;
+
+          // A CTRL write held through presetn may set HOLD from here on
+          if (kind == 1)
+            note_hold(1'b1);
+        end
+      join
+      rdata = apb_response_data;
+      cut = apb_response_ns > fall_ns;
+      wrong = 1'b0;
+
+      // Each kind of fault is reported once, with the first try that shows it
+      if (apb_answers_in_reset != 0) begin
+        wrong = 1'b1;
+        fail_once({"answer_in_reset ", name}, $sformatf(
+            "the %s saw apb_pready or apb_pslverr high at %0.3f ns while presetn was low (%s)", name,
+            apb_answer_in_reset_ns, when));
+      end
+      if (apb_response_waits >= APB_WAIT_LIMIT) begin
+        wrong = 1'b1;
+        fail_once({"never ", name}, $sformatf("the %s never completed (%s)", name, when));
+      end else if (cut && apb_response_ns < rise_ns) begin
+        wrong = 1'b1;
+        fail_once({"in_reset ", name}, $sformatf("the %s completed at %0.3f ns, while presetn was low (%s)", name,
+                                                 apb_response_ns, when));
+      end
+      if (apb_response_error !== 1'b0) begin
+        wrong = 1'b1;
+        fail_once({"error ", name}, $sformatf("the %s completed with apb_pslverr (%s)", name, when));
+      end else if (!write && rdata !== expected) begin
+        wrong = 1'b1;
+        fail_once({"data ", name}, $sformatf("the %s returned %08h, expected %08h (%s)", name, rdata, expected,
+                                             when));
+      end
+
+      // the effect of a write cut by presetn is that of one made after the release
+      if (kind == 1) begin
+        apb_read(ADDR_CTRL, rdata);
+        if (rdata !== {31'b0, cut}) begin
+          wrong = 1'b1;
+          fail_once("effect CTRL", $sformatf("CTRL reads %08h after a CTRL write of 1 (%s)", rdata, when));
+        end
+      end else if (kind == 2) begin
+        apb_read(address, rdata);
+        if (rdata !== data) begin
+          wrong = 1'b1;
+          fail_once("effect GEO", $sformatf("GEO[%0d] reads %08h after a write of %08h (%s)", word, rdata, data,
+                                            when));
+        end
+      end
+      if (wrong)
+        access_problems++;
+    endtask
+
+    task test_access_reset();
+      logic [31:0] original;
+      int          tries = 0;
+      int          word = 17;
+
+      apb_read(ADDR_GEO + 12'(4 * word), original);
+      access_problems = 0;
+      for (int kind = 0; kind < 4; kind++)
+        for (int offset = 0; offset < 3; offset++)
+          for (int length = 4; length <= 7; length++) begin
+            access_against_presetn(kind, offset, length, word, 16'(16'h5A00 + 16 * offset + length));
+            tries++;
+          end
+      $display("APB accesses against presetn: %0d of %0d went wrong", access_problems, tries);
+      apb_write(ADDR_GEO + 12'(4 * word), original);
+      expect_register(ADDR_CTRL, 32'h0, "CTRL after the accesses against presetn");
+    endtask
+
     task run();
       if (test_name == "random")
         $display("test %s, case %s, seed %0d, core_clk %0.3f ns", test_name, case_name, seed, period_ns);
@@ -1982,6 +2113,7 @@ package ec_bench_pkg;
         "core_reset": test_core_reset();
         "apb_reset": begin
           test_apb_reset();
+          test_access_reset();
           test_cut_update();
         end
         "workload":   test_workload();
@@ -1994,6 +2126,7 @@ package ec_bench_pkg;
         "load_close": begin reset_both(); test_load_close(); end
         "cut_update": begin reset_both(); test_cut_update(); end
         "commit_race": begin reset_both(); test_commit_race(); end
+        "access_reset": begin reset_both(); test_access_reset(); end
         "bank_conflict", "thin_odd":
           run_case(test_name, 20, 80);
         "reuse":

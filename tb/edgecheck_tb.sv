@@ -132,14 +132,17 @@ module edgecheck_tb;
       bench.apb_response_data = apb_prdata;
       bench.apb_response_error = apb_pslverr;
       bench.apb_response_waits = waits;
+      bench.apb_response_ns = $realtime;
       apb_psel <= 1'b0;
       apb_penable <= 1'b0;
       bench.apb_pending = 1'b0;
     end
   end
 
-  always @(posedge pclk)
+  always @(posedge pclk) begin
+    bench.apb_port_step(presetn, apb_pready, apb_pslverr);
     bench.pclk_cycle++;
+  end
 
   // streams
   always @(posedge core_clk) begin
