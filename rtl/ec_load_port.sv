@@ -35,9 +35,10 @@ module ec_load_port
 
   // enable comes from a register in the core's control block, so this gate
   // keeps the timing of a flop at the port and still closes the port in the
-  // same cycle as the enable.
+  // same cycle as the enable. A word is written only when it is transferred,
+  // so accept takes the same gate.
   assign load_ready = ready & enable;
-  assign accept = load_valid & ready;
+  assign accept = load_valid & load_ready;
 
   // Decode
   logic tree_target;
