@@ -7,7 +7,10 @@
 // a depth-first walk. Otherwise the walk goes depth first: one read at a time,
 // and a touched inner child swaps places with the rest of its parent. A
 // touched leaf ends the walk at once, and the reads it leaves out keep their
-// tags until their words come back and are dropped.
+// tags until their words come back and are dropped. A walk that would go below
+// level 10 or read more nodes than the banks hold ends the same way, as a hit,
+// so that a tree which breaks the interface's rules (a loop left by a cut
+// update, say) still ends every task.
 module ec_tile_walk
   import edgecheck_pkg::*;
 (
@@ -73,6 +76,8 @@ module ec_tile_walk
   logic [TOUCHED_W-1:0] touched;
   logic [TOUCHED_W-1:0] accumulated_touched;
   logic               complete;
+  logic               too_deep;
+  logic               too_long;
   logic               abort;
   logic               push;
   logic [SCORE_W-1:0] root_score;
@@ -83,9 +88,10 @@ module ec_tile_walk
   assign node_hits = accumulated | group_hits;
   assign touched = accumulated_touched + TOUCHED_W'(group_hit_count);
   assign complete = group_valid && group_last;
-  assign abort = complete && group_leaf && (node_hits != '0);
-  assign push = complete && !group_leaf && (node_hits != '0);
-  assign score_now = (group_level == '0) ? score_of(touched) : root_score;
+  assign too_deep = group_level >= LEVEL_W'(MAX_LEVEL);
+  assign abort = (complete && (node_hits != '0) && (group_leaf || too_deep)) || too_long;
+  assign push = complete && !group_leaf && !too_deep && (node_hits != '0);
+  assign score_now = (complete && group_level == '0) ? score_of(touched) : root_score;
   assign flush = abort;
 
   always_ff @(posedge clk) begin
@@ -142,6 +148,8 @@ module ec_tile_walk
   logic                     tag_free;
   logic [NODE_TAG_W-1:0]    free_tag;
   logic                     issue;
+  logic                     issue_wanted;
+  logic [NODE_W:0]          reads;
   logic                     walk_free;
 
   assign roomy = (ITEM_COUNT_W + 1)'(item_count) + (ITEM_COUNT_W + 1)'(outstanding)
@@ -164,8 +172,22 @@ module ec_tile_walk
   assign rest_item = {current_address, current_left, current_mask, current_level};
   assign descend = push && current_valid && current_stepwise;
 
-  assign issue = active && current_valid && !abort && (credits != '0) && tag_free
-              && (!current_stepwise || outstanding == '0);
+  assign issue_wanted = active && current_valid && (credits != '0) && tag_free
+                     && (!current_stepwise || outstanding == '0);
+  assign issue = issue_wanted && !abort;
+
+  // read bound
+  // A walk of a legal tree reads each node once at most, so a read past NODES
+  // means the tree loops.
+  assign too_long = issue_wanted && reads[NODE_W];
+
+  always_ff @(posedge clk) begin
+    if (rst || start) begin
+      reads <= '0;
+    end else if (issue) begin
+      reads <= reads + 1'b1;
+    end
+  end
   assign pop = active && !abort && (item_count != '0)
             && (!current_valid || (issue && current_left == '0))
             && (roomy || (!current_valid && outstanding == '0));
