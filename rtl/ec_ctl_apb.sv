@@ -174,7 +174,9 @@ module ec_ctl_apb
   assign cmd_commit = apb_pwdata[0];
   assign cmd_mbist = apb_pwdata[1];
   assign cmd_clear = apb_pwdata[2];
-  assign commit_refused = cmd_commit & (~idle_sync | commit_busy);
+  // A commit needs admission stopped by HOLD, or by GEO_VALID clear, as well as IDLE,
+  // because IDLE alone still reads 1 for a few cycles after HOLD is cleared.
+  assign commit_refused = cmd_commit & (~(hold | ~geo_valid_sync) | ~idle_sync | commit_busy);
 
   always_comb begin
     local_error = 1'b1;

@@ -4,7 +4,9 @@
 // core side broadcasts the words of a group on the cfg bus one a cycle and answers after
 // the third. The first word clears GEO_VALID and the abort flag, which every core reset
 // sets, and the last word sets GEO_VALID only if the flag is still clear, or
-// COMMIT_ERROR if it is not.
+// COMMIT_ERROR if it is not. A commit whose first word finds admission running or an
+// edge active is dropped whole: none of its words is broadcast, GEO_VALID keeps its
+// value and the last word sets COMMIT_ERROR.
 module ec_ctl_commit
   import edgecheck_pkg::*;
 (
@@ -22,6 +24,8 @@ module ec_ctl_commit
   input  logic                      core_clk,
   input  logic                      core_rst,
   input  logic                      clear_errors,
+  input  logic                      engine_idle,
+  input  logic                      admission_hold,
   output logic                      geo_valid,
   output logic                      commit_error,
   output logic                      cfg_valid,
@@ -50,6 +54,9 @@ module ec_ctl_commit
   logic                   abort_flag;
   logic                   first_word;
   logic                   last_word;
+  logic                   engine_quiet;
+  logic                   dropping;
+  logic                   drop;
 
   // Sequencer
   assign link_start = busy & ~sent & link_ready & ~core_down & geo_words_valid;
@@ -112,7 +119,7 @@ module ec_ctl_commit
       slot <= '0;
       cfg_valid <= 1'b0;
     end else begin
-      cfg_valid <= sending;
+      cfg_valid <= sending & ~drop;
       if (group_valid) begin
         sending <= 1'b1;
         slot <= '0;
@@ -141,24 +148,38 @@ module ec_ctl_commit
     end
   end
 
-  // GEO_VALID, abort flag and COMMIT_ERROR
+  // Admission check
+  // The pclk side accepts a commit on a synchronised IDLE, which can lag the core by a
+  // few cycles, so we look again at the first word. Admission is stopped in this cycle,
+  // and from the next one GEO_VALID is clear, so a commit that passes here meets no edge.
   assign first_word = sending & (slot == '0) & (group_index == '0);
   assign last_word = sent_all & (group_index == LAST_GROUP);
+  assign engine_quiet = engine_idle & (admission_hold | ~geo_valid);
+  assign drop = first_word ? ~engine_quiet : dropping;
 
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      dropping <= 1'b0;
+    end else if (first_word) begin
+      dropping <= ~engine_quiet;
+    end
+  end
+
+  // GEO_VALID, abort flag and COMMIT_ERROR
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       abort_flag <= 1'b1;
       geo_valid <= 1'b0;
       commit_error <= 1'b0;
     end else begin
-      if (first_word) begin
+      if (first_word & engine_quiet) begin
         abort_flag <= 1'b0;
         geo_valid <= 1'b0;
       end
-      if (last_word & ~abort_flag) begin
+      if (last_word & ~abort_flag & ~drop) begin
         geo_valid <= 1'b1;
       end
-      if (last_word & abort_flag) begin
+      if (last_word & (abort_flag | drop)) begin
         commit_error <= 1'b1;
       end else if (clear_errors) begin
         commit_error <= 1'b0;

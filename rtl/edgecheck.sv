@@ -477,6 +477,8 @@ module edgecheck
     .core_clk       (core_clk),
     .core_rst       (core_rst[LEAF_COMMIT]),
     .clear_errors   (clear_errors),
+    .engine_idle    (subdivide_idle),
+    .admission_hold (admission_hold),
     .geo_valid      (geo_valid),
     .commit_error   (commit_error),
     .cfg_valid      (cfg_valid),
