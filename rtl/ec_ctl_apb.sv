@@ -3,11 +3,14 @@
 // pclk registers answer from flops in the access phase with no wait state. Accesses
 // that need the core go over the register crossing and hold pready low until it
 // answers, and are refused at once while the synchronised core reset reads low.
+// The port is closed by the pclk reset synchroniser's own output, so no access is
+// taken or completed while presetn is low or the reset tree has yet to reach us.
 module ec_ctl_apb
   import edgecheck_pkg::*;
 (
   input  logic                      pclk,
   input  logic                      rst,
+  input  logic                      port_up,
 
   // APB
   input  logic                      apb_psel,
@@ -94,6 +97,8 @@ module ec_ctl_apb
   logic [8:0]            status;
 
   logic                  active;
+  logic                  pready_q;
+  logic                  pslverr_q;
   logic                  core_pending;
   logic                  core_waiting;
   logic                  pending_commit;
@@ -157,7 +162,7 @@ module ec_ctl_apb
   // Address decode
   assign ignored_bits_unused = {apb_paddr[1:0], apb_pwdata[31:16]};
   assign word = apb_paddr[11:2];
-  assign take = apb_psel & ~active;
+  assign take = apb_psel & ~active & port_up;
   assign complete = apb_psel & apb_penable & apb_pready;
 
   assign is_id = (word == WORD_ID);
@@ -253,42 +258,46 @@ module ec_ctl_apb
   end
 
   // Access control
-  assign commit_now = (take & is_cmd & apb_pwrite & cmd_commit & ~local_error & ~needs_core) | (core_waiting & reg_done & ~reg_failed & ~reg_rsp_word[32] & pending_commit);
-  assign clear_now = (core_waiting & reg_done & ~reg_failed & ~reg_rsp_word[32] & pending_clear);
+  assign commit_now = (take & is_cmd & apb_pwrite & cmd_commit & ~local_error & ~needs_core)
+                    | (port_up & core_waiting & reg_done & ~reg_failed & ~reg_rsp_word[32] & pending_commit);
+  assign clear_now = port_up & core_waiting & reg_done & ~reg_failed & ~reg_rsp_word[32] & pending_clear;
 
   always_ff @(posedge pclk) begin
     if (rst) begin
       active <= 1'b0;
       core_pending <= 1'b0;
       core_waiting <= 1'b0;
-      apb_pready <= 1'b0;
-      apb_pslverr <= 1'b0;
+      pready_q <= 1'b0;
+      pslverr_q <= 1'b0;
       commit_start <= 1'b0;
     end else begin
       commit_start <= commit_now;
       if (complete) begin
         active <= 1'b0;
-        apb_pready <= 1'b0;
-        apb_pslverr <= 1'b0;
+        pready_q <= 1'b0;
+        pslverr_q <= 1'b0;
       end else if (take) begin
         active <= 1'b1;
         core_pending <= needs_core;
-        apb_pready <= ~needs_core;
-        apb_pslverr <= local_error;
+        pready_q <= ~needs_core;
+        pslverr_q <= local_error;
       end else if (core_pending & ~core_waiting & core_down) begin
         core_pending <= 1'b0;
-        apb_pready <= 1'b1;
-        apb_pslverr <= 1'b1;
+        pready_q <= 1'b1;
+        pslverr_q <= 1'b1;
       end else if (reg_start) begin
         core_waiting <= 1'b1;
       end else if (core_waiting & reg_done) begin
         core_pending <= 1'b0;
         core_waiting <= 1'b0;
-        apb_pready <= 1'b1;
-        apb_pslverr <= reg_failed | reg_rsp_word[32];
+        pready_q <= 1'b1;
+        pslverr_q <= reg_failed | reg_rsp_word[32];
       end
     end
   end
+
+  assign apb_pready = pready_q & port_up;
+  assign apb_pslverr = pslverr_q & port_up;
 
   always_ff @(posedge pclk) begin
     if (take) begin

@@ -55,6 +55,7 @@ module edgecheck
   // Resets
   logic                         core_reset_now;
   logic                         core_up;
+  logic                         apb_up;
   logic                         apb_reset_now;
   logic [CORE_LEAVES-1:0]       core_rst;
   logic [APB_LEAVES-1:0]        apb_rst;
@@ -194,9 +195,11 @@ module edgecheck
   );
 
   // Port gating in reset
-  // We close the stream ports with the synchroniser's output, which asserts with
-  // core_rst_n itself, instead of waiting for the registered tree to reach the engine.
+  // We close the stream ports and the APB port with their synchronisers' outputs, which
+  // assert with core_rst_n and presetn themselves, instead of waiting for the registered
+  // trees to reach the engine and the register file.
   assign core_up = ~core_reset_now;
+  assign apb_up = ~apb_reset_now;
   assign queue_push_valid = edge_valid & core_up;
   assign edge_ready = queue_push_ready & core_up;
   assign load_port_valid = load_valid & core_up;
@@ -351,6 +354,7 @@ module edgecheck
   ec_ctl_apb u_apb (
     .pclk              (pclk),
     .rst               (apb_rst[PLEAF_REGS]),
+    .port_up           (apb_up),
     .apb_psel          (apb_psel),
     .apb_penable       (apb_penable),
     .apb_pwrite        (apb_pwrite),

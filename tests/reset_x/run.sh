@@ -66,8 +66,8 @@ drop_reset() {
 selftest() {
     local dir=$work/selftest result
     mkdir -p "$dir"
-    drop_reset rtl/ec_ctl_apb.sv apb_pready "$dir/ec_ctl_apb.sv" ||
-        fail "self-test: no reset of apb_pready to take out of rtl/ec_ctl_apb.sv"
+    drop_reset rtl/ec_ctl_apb.sv pready_q "$dir/ec_ctl_apb.sv" ||
+        fail "self-test: no reset of pready_q (the flop behind apb_pready) to take out of rtl/ec_ctl_apb.sv"
     drop_reset rtl/ec_tile_ports.sv result_valid "$dir/ec_tile_ports.sv" ||
         fail "self-test: no reset of result_valid to take out of rtl/ec_tile_ports.sv"
 
@@ -82,7 +82,7 @@ selftest() {
     fi
     grep -q 'u_tile_0 outputs' "$work/no_result_reset/sim.log" ||
         fail "self-test: result_valid without reset failed for another reason: $(cat "$dir/no_result_reset.txt")"
-    echo "RESET-X PASS: self-test, the RTL passes and copies without the reset of apb_pready or of the tile's result_valid fail"
+    echo "RESET-X PASS: self-test, the RTL passes and copies without the reset of the flop behind apb_pready or of the tile's result_valid fail"
 }
 
 case ${1:-} in
