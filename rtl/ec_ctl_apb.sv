@@ -27,8 +27,8 @@ module ec_ctl_apb
   input  logic                      core_geo_valid,
   input  logic                      core_idle,
   input  logic                      core_commit_error,
-  input  logic                      core_mbist_busy,
-  input  logic                      core_mbist_done,
+  input  logic                      core_mbist_run,
+  input  logic                      core_mbist_pass,
   input  logic                      core_mbist_fail,
 
   output logic                      hold,
@@ -67,9 +67,11 @@ module ec_ctl_apb
   logic                  geo_valid_sync;
   logic                  idle_sync;
   logic                  commit_error_sync;
-  logic                  mbist_busy_sync;
-  logic                  mbist_done_sync;
+  logic                  mbist_run_sync;
+  logic                  mbist_pass_sync;
   logic                  mbist_fail_sync;
+  logic                  mbist_busy;
+  logic                  mbist_done;
 
   logic [9:0]            word;
   logic                  take;
@@ -136,18 +138,18 @@ module ec_ctl_apb
     .sync_out (commit_error_sync)
   );
 
-  ec_sync2 u_mbist_busy_sync (
+  ec_sync2 u_mbist_run_sync (
     .clk      (pclk),
     .rst      (1'b0),
-    .async_in (core_mbist_busy),
-    .sync_out (mbist_busy_sync)
+    .async_in (core_mbist_run),
+    .sync_out (mbist_run_sync)
   );
 
-  ec_sync2 u_mbist_done_sync (
+  ec_sync2 u_mbist_pass_sync (
     .clk      (pclk),
     .rst      (1'b0),
-    .async_in (core_mbist_done),
-    .sync_out (mbist_done_sync)
+    .async_in (core_mbist_pass),
+    .sync_out (mbist_pass_sync)
   );
 
   ec_sync2 u_mbist_fail_sync (
@@ -229,7 +231,9 @@ module ec_ctl_apb
   end
 
   // Read data
-  assign status = {load_error, mbist_fail_sync, mbist_done_sync, mbist_busy_sync, commit_error_sync, commit_busy, idle_sync, geo_valid_sync, core_up};
+  assign mbist_done = mbist_pass_sync | mbist_fail_sync;
+  assign mbist_busy = mbist_run_sync & ~mbist_done;
+  assign status = {load_error, mbist_fail_sync, mbist_done, mbist_busy, commit_error_sync, commit_busy, idle_sync, geo_valid_sync, core_up};
 
   always_comb begin
     local_value = '0;

@@ -2,7 +2,9 @@
 // A register access arrives from the pclk side as one exchange of the register crossing,
 // and is answered in the cycle it arrives with the register's value or with a refusal.
 // The port enables and the status bits that the pclk side synchronises are all taken
-// from registers here, so each crossing starts at a flop.
+// from registers here, so each crossing starts at a flop. The MBIST state crosses as
+// three bits of which each change flips exactly one, so a read on the pclk side sees
+// either the old state or the new one, never DONE with a FAIL that is not yet final.
 module ec_ctl_core_regs
   import edgecheck_pkg::*;
 (
@@ -44,8 +46,8 @@ module ec_ctl_core_regs
 
   // status bits for the pclk side
   output logic                      status_idle,
-  output logic                      status_mbist_busy,
-  output logic                      status_mbist_done,
+  output logic                      status_mbist_run,
+  output logic                      status_mbist_pass,
   output logic                      status_mbist_fail,
 
   // load errors, requesting side of the error crossing
@@ -140,8 +142,8 @@ module ec_ctl_core_regs
       load_enable <= 1'b0;
       admission_hold <= 1'b1;
       status_idle <= 1'b0;
-      status_mbist_busy <= 1'b0;
-      status_mbist_done <= 1'b0;
+      status_mbist_run <= 1'b0;
+      status_mbist_pass <= 1'b0;
       status_mbist_fail <= 1'b0;
     end else begin
       accept_enable <= geo_valid & ~mbist_active & ~mbist_launch;
@@ -149,9 +151,9 @@ module ec_ctl_core_regs
       hold_delayed <= hold;
       admission_hold <= hold | hold_delayed | mbist_active;
       status_idle <= subdivide_idle;
-      status_mbist_busy <= mbist_active;
-      status_mbist_done <= mbist_done;
-      status_mbist_fail <= mbist_fail;
+      status_mbist_run <= mbist_active | mbist_done;
+      status_mbist_pass <= mbist_done & ~mbist_fail;
+      status_mbist_fail <= mbist_done & mbist_fail;
     end
   end
 

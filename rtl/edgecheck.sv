@@ -109,8 +109,8 @@ module edgecheck
   logic                         admission_hold;
   logic                         clear_errors;
   logic                         status_idle;
-  logic                         status_mbist_busy;
-  logic                         status_mbist_done;
+  logic                         status_mbist_run;
+  logic                         status_mbist_pass;
   logic                         status_mbist_fail;
   logic                         hold;
   logic                         core_down;
@@ -367,8 +367,8 @@ module edgecheck
     .core_geo_valid    (geo_valid),
     .core_idle         (status_idle),
     .core_commit_error (commit_error),
-    .core_mbist_busy   (status_mbist_busy),
-    .core_mbist_done   (status_mbist_done),
+    .core_mbist_run    (status_mbist_run),
+    .core_mbist_pass   (status_mbist_pass),
     .core_mbist_fail   (status_mbist_fail),
     .hold              (hold),
     .core_down         (core_down),
@@ -436,8 +436,8 @@ module edgecheck
     .admission_hold    (admission_hold),
     .clear_errors      (clear_errors),
     .status_idle       (status_idle),
-    .status_mbist_busy (status_mbist_busy),
-    .status_mbist_done (status_mbist_done),
+    .status_mbist_run  (status_mbist_run),
+    .status_mbist_pass (status_mbist_pass),
     .status_mbist_fail (status_mbist_fail),
     .load_error        (load_addr_error),
     .error_start       (error_start),

@@ -113,7 +113,7 @@ reason = "the pclk side reads the core reset as a level (CORE_UP and the abort o
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb.hold", "u_commit.commit_error", "u_commit.geo_valid", "u_core_regs.status_idle", "u_core_regs.status_mbist_busy", "u_core_regs.status_mbist_done", "u_core_regs.status_mbist_fail"]
+from = ["u_apb.hold", "u_commit.commit_error", "u_commit.geo_valid", "u_core_regs.status_idle", "u_core_regs.status_mbist_run", "u_core_regs.status_mbist_pass", "u_core_regs.status_mbist_fail"]
 reason = "static or slow levels (CTRL.HOLD and the STATUS bits), each through its own two-flop synchroniser"
 
 [[crossing]]
