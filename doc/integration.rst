@@ -249,14 +249,14 @@ Both resets are active low, asserted asynchronously and released through a two-f
      - closes ``edge_ready``, ``load_ready`` and ``verdict_valid`` at once, clears every valid bit, pointer, credit and counter in the spine and the tiles, and clears GEO_VALID and the core's copy of HOLD. Queued and active edges are dropped with their verdicts. The GEO registers and LOAD_ERROR keep their values. While it is low, CORE_UP reads 0 and every access to a core register or to CMD ends with ``apb_pslverr``. A commit in progress goes on once the core is up and, if its first word had already reached the core, ends with COMMIT_ERROR. ``edge_ready`` stays low until the next commit sets GEO_VALID.
    * - ``presetn``
      - 4 pclk cycles with pclk running
-     - clears CTRL, so HOLD reads 0 in the core within four pclk cycles and admission can start again. It ends any commit in progress with GEO_VALID clear and clears LOAD_ERROR. The GEO registers keep their values and the core keeps running. An access that starts in the first pclk cycles after release waits in its access phase until the synchroniser lets it through.
+     - clears CTRL, so HOLD reads 0 in the core within four pclk cycles and admission can start again. It ends any commit in progress, which leaves GEO_VALID clear if the commit's first word had cleared it, and clears LOAD_ERROR. The GEO registers keep their values and the core keeps running. While presetn is low, and until the registered reset tree has released the APB completer, no access is taken, no register is written, and ``apb_pready`` and ``apb_pslverr`` stay low. An access in progress when presetn falls, or started before the release, waits in its access phase and completes normally after it. A write is performed at that point, so a CTRL write of 1 that presetn met leaves HOLD set.
 
-A presetn alone in the middle of an update releases HOLD before the new tree and geometry are complete, so the update must be run again from its start. After a core reset alone, we run the whole update procedure below before any edge is sent.
+A presetn alone in the middle of an update clears HOLD before the new tree and geometry are complete. The tree it leaves mixes old and new nodes and may loop, and admission can start again on it. A walk on such a tree that reaches a touched inner node at level 10, or would make its 2,049th node read, ends there as a hit, so every task ends, although the verdicts of those edges mean nothing. Once HOLD is set again, the engine reaches IDLE under HOLD within about 8.5 million core cycles, 8.1 ms (specification, Resets), and the update must then be run again from its start. After a core reset alone, we run the whole update procedure below before any edge is sent.
 
 Loading a tree and geometry
 ---------------------------
 
-A new tree, new vertices or new geometry must never meet an edge in progress. Software sets CTRL.HOLD, which stops admission, and waits for STATUS.IDLE. Edges already admitted run to their verdicts, and edges still in the queue wait and are later judged against the new data. ``load_ready`` rises only once IDLE and HOLD are both set, and a commit is accepted only while IDLE is set. The tree and vertex words go in through the load port, and the 111 geometry words go in through the GEO registers and a commit. The two can run at the same time.
+A new tree, new vertices or new geometry must never meet an edge in progress. Software sets CTRL.HOLD, which stops admission, and waits for STATUS.IDLE. Edges already admitted run to their verdicts, and edges still in the queue wait and are later judged against the new data. ``load_ready`` rises only once IDLE and HOLD are both set, and a commit is accepted only while IDLE is set and HOLD is set (or GEO_VALID reads 0). HOLD stays set until COMMIT_BUSY reads 0, because a commit whose first word finds admission running after an early clear is dropped whole and ends with COMMIT_ERROR, with the old geometry still in force. The tree and vertex words go in through the load port, and the 111 geometry words go in through the GEO registers and a commit. The two can run at the same time.
 
 A full update, as an APB sequence:
 
@@ -286,7 +286,7 @@ A full update, as an APB sequence:
    * - 5
      - write CMD (0x008)
      - 0x1 (COMMIT)
-     - ``apb_pslverr`` if IDLE is clear or a commit is still busy
+     - ``apb_pslverr`` if IDLE is clear, HOLD is clear while GEO_VALID reads 1, or a commit is still busy
    * - 6
      - read STATUS
      -
@@ -300,7 +300,7 @@ A full update, as an APB sequence:
      - 0x0
      - admission starts again
 
-GEO_VALID reaches STATUS through a synchroniser and can lag COMMIT_BUSY by up to three pclk cycles, so step 6 polls for both. A write to a GEO register during a commit ends with ``apb_pslverr`` and leaves the word unchanged. If COMMIT_ERROR is set, a core reset interrupted the commit. LOAD_ERROR means a load to an address from 0xC00 up, which the engine takes and drops. Either is cleared by writing 0x4 (CLEAR_ERRORS) to CMD, after which the failed step is run again. The DMA's loads and the commit can run at the same time. An update of the geometry alone leaves out step 4, and an update of the tree alone leaves out steps 1, 5 and 6. The commit's length was not measured. It takes 37 exchanges of three words, each costing two synchroniser round trips between the clocks.
+GEO_VALID reaches STATUS through a synchroniser and can lag COMMIT_BUSY by up to three pclk cycles, so step 6 polls for both. A write to a GEO register during a commit ends with ``apb_pslverr`` and leaves the word unchanged. If COMMIT_ERROR is set, either a core reset interrupted the commit, which leaves GEO_VALID clear, or its first word found admission running, which leaves GEO_VALID and the geometry in force as they were. LOAD_ERROR means a load to an address from 0xC00 up, which the engine takes and drops. Either is cleared by writing 0x4 (CLEAR_ERRORS) to CMD, after which the failed step is run again. The DMA's loads and the commit can run at the same time. An update of the geometry alone leaves out step 4, and an update of the tree alone leaves out steps 1, 5 and 6. The commit's length was not measured. It takes 37 exchanges of three words, each costing two synchroniser round trips between the clocks.
 
 Scan
 ----

@@ -186,14 +186,14 @@ Flow control and reset
    * - ``edge_ready``
      - core out of reset, GEO_VALID set, MBIST idle, and fewer than 512 edges queued
    * - ``load_ready``
-     - core out of reset, MBIST idle, and STATUS.IDLE set with CTRL.HOLD set
+     - core out of reset, MBIST idle, and STATUS.IDLE set with CTRL.HOLD set; a load word is written only in a cycle in which it is transferred
    * - ``verdict_valid``
      - a verdict is waiting; always low while the core is in reset
 
 Registers
 ---------
 
-APB accesses take a 32-bit word at ``apb_paddr[11:2]``. ``apb_paddr[1:0]`` is ignored. Registers in the pclk domain complete in the access phase with no wait state. Registers in the core domain (marked core) take a few pclk cycles, through a request/acknowledge crossing. A CMD write that sets MBIST_START or CLEAR_ERRORS needs the core's answer, so it takes the crossing too and may add wait states. An access that starts in the first pclk cycles after presetn rises waits in its access phase until the completer's reset synchroniser has released it, and then completes normally. An access to an unmapped address, a write to a read-only register, and any access to a core register or to CMD while the core is in reset complete with ``apb_pslverr`` and change nothing. A read of CMD returns 0. A CMD write is taken as a whole, so if one of its bits is refused, it completes with ``apb_pslverr`` and none of them takes effect. The pclk side learns of a core reset through a two-flop synchroniser, so an access that has already been handed to the core when the reset arrives also completes with ``apb_pslverr``.
+APB accesses take a 32-bit word at ``apb_paddr[11:2]``. ``apb_paddr[1:0]`` is ignored. Registers in the pclk domain complete in the access phase with no wait state. Registers in the core domain (marked core) take a few pclk cycles, through a request/acknowledge crossing. A CMD write that sets MBIST_START or CLEAR_ERRORS needs the core's answer, so it takes the crossing too and may add wait states. While presetn is low, and until the registered pclk reset tree has released the completer after it, the completer takes no access and writes no register, and ``apb_pready`` and ``apb_pslverr`` stay low. An access in progress when presetn falls, or started before the release, waits in its access phase and completes normally after the release. A write is performed at that point, so a CTRL write of 1 that meets presetn leaves CTRL.HOLD set. An access to an unmapped address, a write to a read-only register, and any access to a core register or to CMD while the core is in reset complete with ``apb_pslverr`` and change nothing. A read of CMD returns 0. A CMD write is taken as a whole, so if one of its bits is refused, it completes with ``apb_pslverr`` and none of them takes effect. The pclk side learns of a core reset through a two-flop synchroniser, so an access that has already been handed to the core when the reset arrives also completes with ``apb_pslverr``.
 
 .. list-table::
    :header-rows: 1
@@ -264,7 +264,7 @@ APB accesses take a 32-bit word at ``apb_paddr[11:2]``. ``apb_paddr[1:0]`` is ig
      - RW
      - [15:0] geometry word k; [31:16] read 0
 
-STATUS bits other than COMMIT_BUSY and LOAD_ERROR come from the core through one synchroniser a bit, so they lag the core by up to three pclk cycles. CORE_UP is 0 while the core is in reset. LOAD_ERROR is held on the pclk side. It is set when the core reports a dropped load write, survives a core reset, and is cleared by CLEAR_ERRORS and by presetn. IDLE is 1 when admission is stopped (by HOLD, by GEO_VALID clear, or by MBIST), no edge is active, and no task is in flight, including dead ones.
+STATUS bits other than COMMIT_BUSY and LOAD_ERROR come from the core through synchronisers, so they lag the core by up to three pclk cycles. CORE_UP, GEO_VALID, IDLE and COMMIT_ERROR take one synchroniser each, and the three MBIST bits are decoded from the core's MBIST state (MBIST). CORE_UP is 0 while the core is in reset. LOAD_ERROR is held on the pclk side. It is set when the core reports a dropped load write, survives a core reset, and is cleared by CLEAR_ERRORS and by presetn. IDLE is 1 when admission is stopped (by HOLD, by GEO_VALID clear, or by MBIST), no edge is active, and no task is in flight, including dead ones.
 
 Geometry words
 ~~~~~~~~~~~~~~
@@ -296,12 +296,12 @@ The GEO registers are the master copy and are never reset. A write to them chang
 Commit
 ~~~~~~
 
-A write of CMD.COMMIT is accepted when STATUS.IDLE is set, and completes with ``apb_pslverr`` otherwise. It sets COMMIT_BUSY and sends the 111 words in order over the crossing, three words an exchange. The core clears GEO_VALID on the first word and sets it on the last, unless a core reset came after the first word was sent; in that case GEO_VALID stays clear and COMMIT_ERROR is set. A presetn during a commit ends the sequence with GEO_VALID clear. A CMD.COMMIT while COMMIT_BUSY is set is refused with ``apb_pslverr``, and so is a write to a GEO register, which leaves the word unchanged. A core reset does not end a commit. The sequencer sends the group in progress again once the core is up, and the last word then finds the abort flag set.
+A write of CMD.COMMIT is accepted when STATUS.IDLE reads 1, COMMIT_BUSY is clear, and CTRL.HOLD is set or GEO_VALID reads 0. Otherwise it completes with ``apb_pslverr``. An accepted commit sets COMMIT_BUSY and sends the 111 words in order over the crossing, three words an exchange. The core checks again at the first word. If admission is not stopped in that core cycle (by HOLD or by GEO_VALID clear), or an edge is active, the whole commit is dropped: none of its words reaches the tiles or the scheduler, GEO_VALID keeps its value with the old geometry in force, and the last word sets COMMIT_ERROR. Otherwise the core clears GEO_VALID on the first word, which stops admission, and sets it on the last, unless a core reset came after the first word was sent; in that case GEO_VALID stays clear and COMMIT_ERROR is set. A presetn during a commit ends the sequence, and if the first word had cleared GEO_VALID, it stays clear until the next commit. A write to a GEO register while COMMIT_BUSY is set is refused with ``apb_pslverr`` and leaves the word unchanged. A core reset does not end a commit. The sequencer sends the group in progress again once the core is up, and the last word then finds the abort flag set.
 
 MBIST
 ~~~~~
 
-A write of CMD.MBIST_START is accepted when STATUS.IDLE and CTRL.HOLD are set, the edge queue is empty and no edge is taken in the core cycle that decides; otherwise it completes with ``apb_pslverr``. ``edge_ready`` is low from the next core cycle on, so no edge is taken once the start is accepted. The controller runs March C- on all 14 macros at once and sets MBIST_DONE, with MBIST_FAIL set if any macro failed. MBIST_BUSY is set while it runs, and the edge and load ports are not ready. The test overwrites every macro, so the tree and vertex table must be loaded again afterwards.
+A write of CMD.MBIST_START is accepted when STATUS.IDLE and CTRL.HOLD are set, the edge queue is empty and no edge is taken in the core cycle that decides; otherwise it completes with ``apb_pslverr``. ``edge_ready`` is low from the next core cycle on, so no edge is taken once the start is accepted. The controller runs March C- on all 14 macros at once and sets MBIST_DONE, with MBIST_FAIL set if any macro failed. MBIST_BUSY is set while it runs, and the edge and load ports are not ready. The MBIST state crosses to pclk as three bits, each through its own synchroniser, and every change of state flips exactly one of them, so a STATUS read sees either the old state or the new one. MBIST_DONE therefore never reads 1 with a MBIST_FAIL that is not final, and once the march has been seen busy, MBIST_BUSY and MBIST_DONE do not both read 0 again until a core reset. The test overwrites every macro, so the tree and vertex table must be loaded again afterwards.
 
 .. list-table::
    :header-rows: 1
@@ -336,7 +336,7 @@ Where requests meet
    * - MBIST requested during traffic
      - refused with ``apb_pslverr``
    * - a commit during traffic
-     - refused with ``apb_pslverr``
+     - refused with ``apb_pslverr`` unless HOLD is set (or GEO_VALID reads 0) with IDLE; a commit whose first word still finds admission running or an edge active is dropped whole, ends with COMMIT_ERROR and leaves the old geometry in force
    * - a result for a dead task
      - dropped; it frees its in-flight entry and tile credit and changes nothing else
    * - a free result and a pick of one of its descendants in one cycle

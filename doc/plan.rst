@@ -178,7 +178,9 @@ A tile walks the tree once for each task. An item is (first child, child count, 
 
 Items are kept in one store of 64 entries, used last in first out. The walk takes the item at the top of the store as its current item and reads its children one a cycle, all of them before it takes the next item. The children of a node lie at consecutive indices, so a tile that reads at full rate visits the banks in turn, and the tiles settle into different phases of that turn after their first bank conflicts. A read counts as in flight from its request until the last test of its node is done, because only then is its item known, and each read in flight can still add one item.
 
-The walk takes an item freely while the items in the store plus the reads in flight number fewer than 64 - 10 - 8 + 1 = 47. The taken item adds at most 8 reads, so once every read that has been issued has added its item, the store holds at most 64 - 10 = 54. Otherwise the walk waits until no read is in flight, takes the top item and walks it depth first, one read at a time. When the node that comes back is an inner node that some sphere touches, the rest of the current item goes back onto the store and the child becomes the current item, still depth first. Each such step goes one level deeper, and a node at level 10 is a leaf, so a depth-first walk adds at most 9 items above the point where it began, plus one child that is pushed when it came from the last child of its item. From at most 53 items after the take, the store therefore never holds more than 63 items. The bench asserts that no item finds the store full and that no item goes below level 10.
+The walk takes an item freely while the items in the store plus the reads in flight number fewer than 64 - 10 - 8 + 1 = 47. The taken item adds at most 8 reads, so once every read that has been issued has added its item, the store holds at most 64 - 10 = 54. Otherwise the walk waits until no read is in flight, takes the top item and walks it depth first, one read at a time. When the node that comes back is an inner node that some sphere touches, the rest of the current item goes back onto the store and the child becomes the current item, still depth first. Each such step goes one level deeper, and no item lies below level 10, so a depth-first walk adds at most 9 items above the point where it began, plus one child that is pushed when it came from the last child of its item. From at most 53 items after the take, the store therefore never holds more than 63 items. The bench asserts that no item finds the store full and that no item goes below level 10.
+
+Two bounds end a walk on a tree that breaks the interface's rules. A touched inner node at level 10, whose children would lie below level 10, ends the walk as a hit, and so does a read that would be the walk's 2,049th. A walk of a legal tree reads each of the 2,048 nodes at most once and meets neither bound, so its verdicts are unchanged. A tree that loops, such as the mixed tree that a presetn leaves when it cuts an update (Resets), still ends every task within 2,048 node reads, and a walk caught in the loop ends as a hit.
 
 A depth-first item has only its one read out. If that read is still out when the item has no child left and the walk takes its next item freely, the read adds its item like any other, since the free take counted it. Only while the current item is depth first does a returned child take its place. When a walk ends on a touched leaf, its reads still out no longer count as in flight for the store rule or for the end of the next walk. They keep only their tags until their words come back and are dropped.
 
@@ -219,7 +221,7 @@ Every tile has a request register at its edge and an eight-entry request queue b
 Load port
 ~~~~~~~~~
 
-``load_ready`` rises one cycle after the enable and falls in the cycle in which the enable falls. An accepted word is written in the cycle after the transfer, from registers. If the enable first reads low in cycle e, the last load can still be written in cycle e, so no vertex or node read may reach a bank before cycle e + 1. Admission must therefore be released at least one cycle after the load enable falls.
+``load_ready`` rises one cycle after the enable and falls in the cycle in which the enable falls (HOLD cleared, presetn or an MBIST start). A word is written only when it is transferred, with ``load_valid`` and ``load_ready`` both high, and it is written in the cycle after the transfer, from registers. Nothing is written for a word offered in the cycle in which the enable falls. If the enable first reads low in cycle e, the last transfer was in cycle e - 1 and its word is written in cycle e, so no vertex or node read may reach a bank before cycle e + 1. Admission must therefore be released at least one cycle after the load enable falls.
 
 Memory BIST
 ~~~~~~~~~~~
@@ -254,21 +256,27 @@ A write sets every bit of the row to the background bit, and a read expects ever
 
 A start pulse clears the result, MBIST_DONE and MBIST_FAIL, and busy rises in the next cycle. Done rises 2,570 cycles after the start pulse, together with the result, and stays set until the next start or a core reset. MBIST_FAIL is the OR of the result bits. A start while the test runs is ignored. The test leaves every row of every macro at 0.
 
+The controller's state crosses to pclk as three bits, each from a core register through its own synchroniser: run (a march started since the core reset), pass (done without a failure) and fail (done with a failing macro). Idle reads 000, busy 100, pass 110 and fail 101, and a new start goes back to 100, so every change of state flips exactly one bit and a STATUS read sees either the old state or the new one. The pclk side decodes MBIST_BUSY as run and neither pass nor fail, MBIST_DONE as pass or fail, and MBIST_FAIL as fail.
+
 Resets
 ------
 
 core_rst_n is asserted asynchronously and released through a two-flop synchroniser in the spine. Every other core_clk flop, in the spine and the tiles, has a synchronous reset from that synchroniser, distributed by a registered tree, so the tiles leave reset a few cycles after the spine. presetn is synchronised to pclk in the same way. Only control state is reset: valid bits, pointers, counters, credits and state machines. Datapath and configuration flops have no reset, and nothing reads them before a valid bit says so.
 
-The edge, load and verdict ports are closed by the synchroniser's output itself, so ``edge_ready``, ``load_ready`` and ``verdict_valid`` fall together with core_rst_n and do not wait for the tree. core_rst_n must stay low for at least eight core_clk cycles with the clock running, so that the tree reaches every tile register, and presetn for at least four pclk cycles.
+The edge, load and verdict ports are closed by the synchroniser's output itself, so ``edge_ready``, ``load_ready`` and ``verdict_valid`` fall together with core_rst_n and do not wait for the tree. The APB completer is closed in the same way by the pclk synchroniser's output, and opens only once the pclk reset tree has released it. core_rst_n must stay low for at least eight core_clk cycles with the clock running, so that the tree reaches every tile register, and presetn for at least four pclk cycles.
 
 A clock gate that holds a register with reset state opens when that register's local reset is asserted, whatever its functional enable, so a reset reaches every valid bit. Valid bits are never behind a gate that reset cannot open.
 
-A core reset alone clears GEO_VALID and the core's copy of HOLD, drops every queued and active edge, and leaves the tiles' geometry copies unread until the next commit. ``edge_ready`` stays low until a commit sets GEO_VALID again. A reset of the pclk side alone clears CTRL and ends any commit in progress, which leaves GEO_VALID clear.
+A core reset alone clears GEO_VALID and the core's copy of HOLD, drops every queued and active edge, and leaves the tiles' geometry copies unread until the next commit. ``edge_ready`` stays low until a commit sets GEO_VALID again. A reset of the pclk side alone clears CTRL and ends any commit in progress. GEO_VALID then stays clear if the commit's first word had cleared it.
+
+A presetn that cuts a tree update clears HOLD, and admission can start again on a tree that mixes old and new nodes and may loop. The edges judged on it get verdicts that mean nothing, but every walk ends within its bounds (Tree walk). Once the core sees HOLD set again no edge is admitted, and at most 8 active edges of at most 511 tests each (depths 0 to 8) leave at most 4,088 tasks. Each ends within 2,048 node reads, about 8.4 million in all. A bank grants its tiles in round-robin order, so each tile gets a read at least every 8 cycles, and its 3 test units take at most 6 cycles for a node's 16 spheres, so the 8 tiles finish within about 8.5 million core cycles (8.1 ms at 1.05 GHz), the last task's 16,000 or so included. The engine therefore reaches STATUS.IDLE under HOLD within that bound, and the update must then be run again from its start.
 
 Updates during operation
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 A new tree or new geometry must never meet a walk or an edge in progress. Software sets CTRL.HOLD, which stops admission. Edges already admitted run to their verdicts, and STATUS.IDLE rises once no edge is active and no task is in flight. Only then does ``load_ready`` rise, and only then is a commit or an MBIST start accepted. Clearing HOLD starts admission again. Edges that wait in the queue during the update are judged against the new tree and geometry.
+
+The pclk side accepts a CMD.COMMIT only when STATUS.IDLE reads 1, COMMIT_BUSY is clear, and CTRL.HOLD is set or GEO_VALID reads 0. It reads the pclk register of HOLD, not a synchronised copy, because IDLE still reads 1 for a few cycles after HOLD is cleared. The core checks again at the commit's first word. If admission is not stopped in that core cycle (by HOLD or by GEO_VALID clear), or an edge is active, the whole commit is dropped: none of its words reaches the tiles or the scheduler, GEO_VALID keeps its value with the old geometry in force, and the last word sets COMMIT_ERROR. Otherwise the first word clears GEO_VALID, which stops admission from the next cycle, and the last word sets it. HOLD should stay set until COMMIT_BUSY reads 0, but clearing it earlier is safe, since the commit then either completes as usual or ends with COMMIT_ERROR and the old geometry.
 
 A commit that a core reset interrupts must not leave part of the geometry marked valid. The core sets an abort flag on every core reset, and the first word of a commit clears it. The last word sets GEO_VALID only if the flag is still clear, and sets COMMIT_ERROR otherwise.
 
@@ -288,10 +296,14 @@ Every signal that passes between core_clk and pclk is either a level through its
      - async
      - pclk
      - synchroniser, read as CORE_UP
-   * - GEO_VALID, IDLE, COMMIT_ERROR, MBIST_BUSY, MBIST_DONE, MBIST_FAIL
+   * - GEO_VALID, IDLE, COMMIT_ERROR
      - core_clk
      - pclk
      - one synchroniser each, from a core register
+   * - MBIST state: run, pass, fail
+     - core_clk
+     - pclk
+     - one synchroniser each, from a core register; every change of state flips exactly one bit
    * - CTRL.HOLD
      - pclk
      - core_clk
@@ -350,7 +362,7 @@ A register access therefore never waits for more than one exchange, and the core
 Commit and load errors
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The commit sequencer sends the geometry words in 37 groups of three, one exchange a group, because each exchange costs two synchroniser round trips of several pclk cycles. The core puts the three words on the cfg bus in consecutive cycles and answers after the third. When an exchange fails or is refused, the sequencer waits until the core is up and sends the same group again. COMMIT_BUSY stays set until the group of word 110 has been answered or presetn arrives, so a core reset does not end a commit. A reset that falls between two exchanges is caught by the abort flag. GEO_VALID is therefore set only when all 111 words reached the core after its last reset, and a reset anywhere after the first word was answered ends the commit with COMMIT_ERROR.
+The commit sequencer sends the geometry words in 37 groups of three, one exchange a group, because each exchange costs two synchroniser round trips of several pclk cycles. The core puts the three words on the cfg bus in consecutive cycles and answers after the third. When an exchange fails or is refused, the sequencer waits until the core is up and sends the same group again. COMMIT_BUSY stays set until the group of word 110 has been answered or presetn arrives, so a core reset does not end a commit. A reset that falls between two exchanges is caught by the abort flag. GEO_VALID is therefore set only when all 111 words reached the core after its last reset and the first found admission stopped with no edge active. A reset anywhere after the first word was answered, or a first word that finds admission running or an edge active, ends the commit with COMMIT_ERROR.
 
 A dropped load write sets a pending flag in the core, which is sent as one exchange towards pclk. Errors that arrive during an exchange fold into the next one, and a report refused after presetn is sent again.
 
