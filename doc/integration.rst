@@ -236,7 +236,7 @@ They are estimates because the SRAMs draw the specification's assumed power on t
 Resets
 ------
 
-Both resets are active low, asserted asynchronously and released through a two-flop synchroniser on their own clock, so the processor may drive them from any source. No order is needed between them. The four-phase exchanges between the two sides refuse any request that was raised before the answering side's last reset, so either side may come out of reset first. At power-up we assert both while the clocks start, hold each for at least its minimum with its clock running, release them, and poll STATUS until CORE_UP reads 1. STATUS then reads 0x005 (CORE_UP and IDLE).
+Both resets are active low, asserted asynchronously and released through a two-flop synchroniser on their own clock, so the processor may drive them from any source. No order is needed between them. The four-phase exchanges between the two sides refuse any request that was raised before the answering side's last reset, so either side may come out of reset first. At power-up we assert both while the clocks start, hold each for at least its minimum with its clock running, release them, and poll STATUS until it reads 0x005 (CORE_UP and IDLE).
 
 .. list-table::
    :header-rows: 1
@@ -246,7 +246,7 @@ Both resets are active low, asserted asynchronously and released through a two-f
      - alone, it
    * - ``core_rst_n``
      - 8 core_clk cycles with core_clk running, so that the registered reset tree reaches every tile register
-     - closes ``edge_ready``, ``load_ready`` and ``verdict_valid`` at once, clears every valid bit, pointer, credit and counter in the spine and the tiles, and clears GEO_VALID and the core's copy of HOLD. Queued and active edges are dropped with their verdicts. The GEO registers and LOAD_ERROR keep their values. While it is low, CORE_UP reads 0 and every access to a core register or to CMD ends with ``apb_pslverr``. A commit in progress goes on once the core is up and, if its first word had already reached the core, ends with COMMIT_ERROR. ``edge_ready`` stays low until the next commit sets GEO_VALID.
+     - closes ``edge_ready``, ``load_ready`` and ``verdict_valid`` at once, clears every valid bit, pointer, credit and counter in the spine and the tiles, and clears GEO_VALID, COMMIT_ERROR and the core's copy of HOLD. Queued and active edges are dropped with their verdicts. The GEO registers and LOAD_ERROR keep their values. While it is low CORE_UP reads 0, and until CORE_UP reads 1 again every access to a core register or to CMD ends with ``apb_pslverr``. A commit in progress goes on once the core is up and, if its first word had already been answered, ends with COMMIT_ERROR. ``edge_ready`` stays low until the next commit sets GEO_VALID.
    * - ``presetn``
      - 4 pclk cycles with pclk running
      - clears CTRL, so HOLD reads 0 in the core within four pclk cycles and admission can start again. It ends any commit in progress, which leaves GEO_VALID clear if the commit's first word had cleared it, and clears LOAD_ERROR. The GEO registers keep their values and the core keeps running. While presetn is low, and until the registered reset tree has released the APB completer, no access is taken, no register is written, and ``apb_pready`` and ``apb_pslverr`` stay low. An access in progress when presetn falls, or started before the release, waits in its access phase and completes normally after it. A write is performed at that point, so a CTRL write of 1 that presetn met leaves HOLD set.
@@ -381,7 +381,7 @@ One controller tests all 14 macros at once with March C- over every row, started
      - 0x0
      - admission starts again, and the edge source may resume
 
-The march takes 2,570 core_clk cycles from the accepted start to MBIST_DONE, about 2.45 us. The project's memory BIST check on the release's final netlists read MBIST_DONE and the result 2,510 ns after its start write completed. While the test runs, MBIST_BUSY (bit 5) is set and neither the edge port nor the load port is ready. The test leaves every row of every macro at 0, which is why step 7 reloads them.
+MBIST_DONE is set in the core 2,571 core_clk cycles after the cycle that decides the start, about 2.45 us, and the edge and load ports are closed for 2,571 cycles each (Interface, MBIST). The project's memory BIST check on the release's final netlists read MBIST_DONE and the result 2,510 ns after its start write completed. While the test runs, MBIST_BUSY (bit 5) is set and neither the edge port nor the load port is ready. The test leaves every row of every macro at 0, which is why step 7 reloads them.
 
 .. list-table::
    :header-rows: 1

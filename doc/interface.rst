@@ -90,7 +90,7 @@ Edge word
    * - [25:16]
      - vertex index of the end configuration (t = 1)
    * - [47:32]
-     - edge identifier, returned in the verdict
+     - edge identifier, returned in the verdict; identifiers need not be unique, and each verdict carries its own edge's identifier
    * - others
      - ignored
 
@@ -193,7 +193,7 @@ Flow control and reset
 Registers
 ---------
 
-APB accesses take a 32-bit word at ``apb_paddr[11:2]``. ``apb_paddr[1:0]`` is ignored. Registers in the pclk domain complete in the access phase with no wait state. Registers in the core domain (marked core) take a few pclk cycles, through a request/acknowledge crossing. A CMD write that sets MBIST_START or CLEAR_ERRORS needs the core's answer, so it takes the crossing too and may add wait states. While presetn is low, and until the registered pclk reset tree has released the completer after it, the completer takes no access and writes no register, and ``apb_pready`` and ``apb_pslverr`` stay low. An access in progress when presetn falls, or started before the release, waits in its access phase and completes normally after the release. A write is performed at that point, so a CTRL write of 1 that meets presetn leaves CTRL.HOLD set. An access to an unmapped address, a write to a read-only register, and any access to a core register or to CMD while the core is in reset complete with ``apb_pslverr`` and change nothing. A read of CMD returns 0. A CMD write is taken as a whole, so if one of its bits is refused, it completes with ``apb_pslverr`` and none of them takes effect. The pclk side learns of a core reset through a two-flop synchroniser, so an access that has already been handed to the core when the reset arrives also completes with ``apb_pslverr``.
+APB accesses take a 32-bit word at ``apb_paddr[11:2]``. ``apb_paddr[1:0]`` is ignored. Registers in the pclk domain complete in the access phase with no wait state. A write to a pclk register takes effect at the pclk edge that ends its setup phase, before the access completes, so HOLD can reach the core before the CTRL write completes. Bits outside the listed fields read 0 and writes to them are ignored, so CTRL keeps only HOLD. Registers in the core domain (marked core) take a few pclk cycles, through a request/acknowledge crossing. A CMD write that sets MBIST_START or CLEAR_ERRORS needs the core's answer, so it takes the crossing too and may add wait states. While presetn is low, and until the registered pclk reset tree has released the completer after it, the completer takes no access and writes no register, and ``apb_pready`` and ``apb_pslverr`` stay low. An access in progress when presetn falls, or started before the release, waits in its access phase and completes normally after the release. A write is performed at that point, so a CTRL write of 1 that meets presetn leaves CTRL.HOLD set. An access to an unmapped address, a write to a read-only register, and any access to a core register or to CMD while the core is in reset, or after ``core_rst_n`` rises until CORE_UP reads 1, complete with ``apb_pslverr`` and change nothing. A read of CMD returns 0. With the core up, a CMD write with no command bit set completes without ``apb_pslverr`` and does nothing. A CMD write is taken as a whole, so if one of its bits is refused, it completes with ``apb_pslverr`` and none of them takes effect. The pclk side learns of a core reset through a two-flop synchroniser, so an access that has already been handed to the core when the reset arrives also completes with ``apb_pslverr``.
 
 .. list-table::
    :header-rows: 1
@@ -227,7 +227,7 @@ APB accesses take a 32-bit word at ``apb_paddr[11:2]``. ``apb_paddr[1:0]`` is ig
      - MBIST_RESULT
      - core
      - RO
-     - [13:0] one fail bit a macro, in the order below
+     - [13:0] one fail bit a macro, in the order below; reads 0 after a core reset until a march ends
    * - 0x014
      - EDGE_COUNT
      - core
@@ -252,7 +252,7 @@ APB accesses take a 32-bit word at ``apb_paddr[11:2]``. ``apb_paddr[1:0]`` is ig
      - BANK_READ_COUNT
      - core
      - RO
-     - tree bank reads since core reset, modulo 2^32
+     - tree bank reads since core reset, modulo 2^32; the memory test's reads are not counted
    * - 0x028
      - QUEUE_LEVEL
      - core
@@ -264,7 +264,7 @@ APB accesses take a 32-bit word at ``apb_paddr[11:2]``. ``apb_paddr[1:0]`` is ig
      - RW
      - [15:0] geometry word k; [31:16] read 0
 
-STATUS bits other than COMMIT_BUSY and LOAD_ERROR come from the core through synchronisers, so they lag the core by up to three pclk cycles. CORE_UP, GEO_VALID, IDLE and COMMIT_ERROR take one synchroniser each, and the three MBIST bits are decoded from the core's MBIST state (MBIST). CORE_UP is 0 while the core is in reset. LOAD_ERROR is held on the pclk side. It is set when the core reports a dropped load write, survives a core reset, and is cleared by CLEAR_ERRORS and by presetn. IDLE is 1 when admission is stopped (by HOLD, by GEO_VALID clear, or by MBIST), no edge is active, and no task is in flight, including dead ones.
+STATUS bits other than COMMIT_BUSY and LOAD_ERROR come from the core through synchronisers, so they lag the core by up to three pclk cycles. CORE_UP, GEO_VALID, IDLE and COMMIT_ERROR take one synchroniser each, and the three MBIST bits are decoded from the core's MBIST state (MBIST). CORE_UP is 0 while the core is in reset. LOAD_ERROR is held on the pclk side. It is set when the core reports a dropped load write, survives a core reset, and is cleared by CLEAR_ERRORS and by presetn. A dropped write whose report has not yet left the core when ``core_rst_n`` falls is not reported. IDLE is 1 when admission is stopped (by HOLD, by GEO_VALID clear, or by MBIST), no edge is active, and no task is in flight, including dead ones. An edge counts as active until its verdict has entered the verdict queue of four, so IDLE, and with it ``load_ready``, waits for graph search to take verdicts.
 
 Geometry words
 ~~~~~~~~~~~~~~
@@ -279,11 +279,11 @@ Geometry words
    * - 4j + 1
      - a of joint j + 1, signed length (offset along the rotated x axis)
    * - 4j + 2
-     - [1:0] twist of joint j + 1 about x: 0, 90, 180 or 270 degrees
+     - [1:0] twist of joint j + 1 about x: 0, 90, 180 or 270 degrees; [15:2] ignored
    * - 4j + 3
      - reach of joint j + 1
    * - 28 + 5s, s = 0 to 15
-     - [2:0] frame of sphere s: 0 is the base, f is the frame after joint f
+     - [2:0] frame of sphere s: 0 is the base, f is the frame after joint f; [15:3] ignored
    * - 28 + 5s + 1, + 2, + 3
      - x, y and z offset of sphere s in its frame, signed length
    * - 28 + 5s + 4
@@ -296,12 +296,16 @@ The GEO registers are the master copy and are never reset. A write to them chang
 Commit
 ~~~~~~
 
-A write of CMD.COMMIT is accepted when STATUS.IDLE reads 1, COMMIT_BUSY is clear, and CTRL.HOLD is set or GEO_VALID reads 0. Otherwise it completes with ``apb_pslverr``. An accepted commit sets COMMIT_BUSY and sends the 111 words in order over the crossing, three words an exchange. The core checks again at the first word. If admission is not stopped in that core cycle (by HOLD or by GEO_VALID clear), or an edge is active, the whole commit is dropped: none of its words reaches the tiles or the scheduler, GEO_VALID keeps its value with the old geometry in force, and the last word sets COMMIT_ERROR. Otherwise the core clears GEO_VALID on the first word, which stops admission, and sets it on the last, unless a core reset came after the first word was sent; in that case GEO_VALID stays clear and COMMIT_ERROR is set. A presetn during a commit ends the sequence, and if the first word had cleared GEO_VALID, it stays clear until the next commit. A write to a GEO register while COMMIT_BUSY is set is refused with ``apb_pslverr`` and leaves the word unchanged. A core reset does not end a commit. The sequencer sends the group in progress again once the core is up, and the last word then finds the abort flag set.
+A write of CMD.COMMIT is accepted when STATUS.IDLE reads 1, COMMIT_BUSY is clear, and CTRL.HOLD is set or GEO_VALID reads 0. Otherwise it completes with ``apb_pslverr``. An accepted commit sets COMMIT_BUSY and sends the 111 words in order over the crossing, three words an exchange. The core checks again at the first word. If admission is not stopped in that core cycle (by HOLD or by GEO_VALID clear), or an edge is active, the whole commit is dropped: none of its words reaches the tiles or the scheduler, GEO_VALID keeps its value with the old geometry in force, and the last word sets COMMIT_ERROR. Otherwise the core clears GEO_VALID on the first word, which stops admission, and sets it on the last.
+
+CTRL.HOLD should stay set until COMMIT_BUSY reads 0. If it is cleared earlier, the commit either completes as usual or, when its first word finds admission running, ends with COMMIT_ERROR, and the old geometry stays in force with GEO_VALID unchanged.
+
+A core reset does not end a commit. The sequencer sends the group in progress again once the core is up. A core reset that comes after the first word was answered, that is once the sequencer has seen the first group's exchange answered, leaves GEO_VALID clear, and the last word sets COMMIT_ERROR. After an earlier reset the first group is sent again, and the commit can still end with GEO_VALID set and no error. A presetn during a commit ends the sequence, and if the first word had cleared GEO_VALID, it stays clear until the next commit. A write to a GEO register while COMMIT_BUSY is set is refused with ``apb_pslverr`` and leaves the word unchanged.
 
 MBIST
 ~~~~~
 
-A write of CMD.MBIST_START is accepted when STATUS.IDLE and CTRL.HOLD are set, the edge queue is empty and no edge is taken in the core cycle that decides; otherwise it completes with ``apb_pslverr``. ``edge_ready`` is low from the next core cycle on, so no edge is taken once the start is accepted. The controller runs March C- on all 14 macros at once and sets MBIST_DONE, with MBIST_FAIL set if any macro failed. MBIST_BUSY is set while it runs, and the edge and load ports are not ready. The MBIST state crosses to pclk as three bits, each through its own synchroniser, and every change of state flips exactly one of them, so a STATUS read sees either the old state or the new one. MBIST_DONE therefore never reads 1 with a MBIST_FAIL that is not final, and once the march has been seen busy, MBIST_BUSY and MBIST_DONE do not both read 0 again until a core reset. The test overwrites every macro, so the tree and vertex table must be loaded again afterwards.
+A write of CMD.MBIST_START is accepted when STATUS.IDLE and CTRL.HOLD are set, the edge queue is empty and no edge is taken in the core cycle that decides; otherwise it completes with ``apb_pslverr``. The controller runs March C- on all 14 macros at once and sets MBIST_DONE, with MBIST_FAIL set if any macro failed. MBIST_BUSY is set while it runs, and the edge and load ports are not ready. Counted from the core cycle D that decides the start, ``edge_ready`` is low from D + 1 and ``load_ready`` from D + 2, so no edge is taken once the start is accepted. MBIST_DONE is set in the core in D + 2,571. ``edge_ready`` can rise again in D + 2,572 (with GEO_VALID set) and ``load_ready`` in D + 2,573 (with HOLD and IDLE set), so each stays low for 2,571 cycles. The MBIST state crosses to pclk as three bits, each through its own synchroniser, and every change of state flips exactly one of them, so a STATUS read sees either the old state or the new one. MBIST_DONE therefore never reads 1 with a MBIST_FAIL that is not final, and once the march has been seen busy, MBIST_BUSY and MBIST_DONE do not both read 0 again until a core reset. The test overwrites every macro, so the tree and vertex table must be loaded again afterwards.
 
 .. list-table::
    :header-rows: 1
@@ -347,7 +351,7 @@ Where requests meet
      - the collision wins: the picked task is sent marked dead
    * - a hit below depth 8 and a pick of an entry inside its interval in one cycle
      - the pick goes ahead, and both halves take the hit's score hint
-   * - APB access to a core register while the core is in reset
+   * - APB access to a core register or to CMD while the core is in reset, or after it until CORE_UP reads 1
      - completes with ``apb_pslverr``
    * - an edge offered in the first cycle after core reset
      - not accepted: ``edge_ready`` stays low until a commit sets GEO_VALID
@@ -356,7 +360,7 @@ Where requests meet
    * - presetn alone
      - resets CTRL and the pclk side of the crossings; the core keeps running, and HOLD reads 0 in the core within four pclk cycles, because CTRL is cleared through the registered pclk reset tree before the core's synchroniser sees it
    * - core_rst_n alone
-     - clears every valid bit, queue pointer, credit and counter in the core and the tiles, and GEO_VALID; verdicts of edges that were active are lost; the GEO registers keep their values
+     - clears every valid bit, queue pointer, credit and counter in the core and the tiles, GEO_VALID and COMMIT_ERROR; verdicts of edges that were active are lost; the GEO registers keep their values
 
 Tile ports
 ----------
