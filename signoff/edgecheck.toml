@@ -71,9 +71,9 @@ driver = "BUFx4_ASAP7_75t_L"
 [power]
 from_ns = "window_start_ns"
 to_ns = "window_end_ns"
-# Each tile draws at its power pins what its own whole run measures under the same workload and window (7.71 mW,
-# record Release 1.2 sign-off), so that the top's drop counts the tiles' current.
-macro_mw.edgecheck_tile = 7.71
+# Each tile draws at its power pins what its own whole run measures under the same workload and window (7.89 mW,
+# record Release 1.4 sign-off), so that the top's drop counts the tiles' current.
+macro_mw.edgecheck_tile = 7.89
 
 [[macro]]
 name = "fakeram_256x128"
