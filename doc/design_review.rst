@@ -358,3 +358,43 @@ The changed plan of release 1.3 (spare cells at both levels, the top's floorplan
      - medium
      - The counts compared are final counts, after the routed ECO (625 against 678 at 2 ps), and the routed ECO then holds every end to 5 ps.
      - the tile's routed ECO report; sign-off's hold at FF in both modes (tile)
+
+Release 1.4
+-----------
+
+Tests of the engine at its ports, against the interface, the plan and the integration notes, found five faults in the RTL of release 1.3. Each row gives the case, the fix in the RTL, and the check that failed on the old RTL and passes on the new. The bench's new phases run inside existing runs, since sign-off takes at most twelve.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1.4-1
+     - A load word offered in the cycle in which ``load_ready`` falls was written, though never transferred, because the load port accepted on its registered ready alone. A held vertex or node word replaced the last one transferred, and a held word to 0xC00 or above set LOAD_ERROR.
+     - high
+     - The port accepts only where ``load_valid`` and ``load_ready`` are both high, so nothing is written in the cycle in which the enable falls (HOLD cleared, presetn, MBIST start).
+     - ``+test=update`` (its load port phase: node 0 alternated by the DMA, and a reserved word offered from the cycle the port closes, after HOLD cleared, presetn and an MBIST start), also alone as ``+test=load_close``
+   * - R1.4-2
+     - A presetn in the middle of a tree update left a tree that mixes the old and the new and loops, and admission started on it. Walks never ended, IDLE never returned under HOLD, and only ``core_rst_n`` recovered the engine.
+     - high
+     - A walk ends as a hit at a touched inner node on level 10 and at a read that would be its 2,049th, so every task ends within 2,048 node reads and the engine reaches IDLE under HOLD within the bound of the specification's Resets section. A legal tree meets neither bound.
+     - ``+test=apb_reset`` (its cut-update phase: a chain that loops with fan-out one and a tree whose mix fans out by eight, each judged, IDLE under HOLD within its bound, and the update run again), also alone as ``+test=cut_update``; the item store's level assertion in every run
+   * - R1.4-3
+     - A commit written right after CTRL.HOLD was cleared was accepted on the synchronised IDLE, which lags the core, and its words reached edges that admission had started on the old geometry.
+     - high
+     - The register file accepts a commit only with HOLD set in its own CTRL register (or GEO_VALID clear), and the core drops a commit whose first word finds admission running or an edge active, with COMMIT_ERROR and the old geometry kept.
+     - ``+test=update`` (its commit phase: CTRL cleared then COMMIT, COMMIT then CTRL cleared, and CTRL cleared and set then COMMIT, on two arms whose mix gives wrong verdicts), also alone as ``+test=commit_race``
+   * - R1.4-4
+     - APB accesses completed while presetn was low, because the register file took its reset from the registered tree, two pclk cycles behind the synchroniser. A CTRL write so completed was lost.
+     - medium
+     - The register file is closed by the pclk reset synchroniser's own output: no access is taken and ``apb_pready`` stays low until the tree has released it, and the access then completes as one that starts after the release.
+     - ``+test=apb_reset`` (its access phase: ID read, CTRL write, GEO write and a core register read, with presetn falling 0 to 2 cycles into the access and low for 4 to 7), also alone as ``+test=access_reset``; the reset X check and its self-test
+   * - R1.4-5
+     - MBIST_DONE and MBIST_FAIL crossed through separate synchronisers and changed on one core edge, so one STATUS read could show a failing march as done and passing (and MBIST_BUSY and MBIST_DONE both clear).
+     - high
+     - The MBIST state crosses as three bits (run, pass, fail) of which every change flips one, and STATUS decodes them on the pclk side.
+     - the memory BIST check's late runs (seeds 2, 3 and 8, with chosen synchronisers one edge late) and its self-test, which puts pass and fail on one edge again
