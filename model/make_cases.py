@@ -1205,6 +1205,67 @@ def case_cut_update_b():
     return cut_update_cases()[1]
 
 
+# The same cut with fan-out. Groups 1 to 5 hold eight whole-space inner nodes
+# each (nodes 1 to 40), and every node of a group names the whole of the next,
+# so a walk reads a node once for every path to it. Tree a is the root over
+# group 1, group 1 over group 2 and group 2 over the table, and tree b is the
+# root over group 2, group 2 over group 3 and group 3 over the block, so a free
+# walk of either reads 137 nodes. Tree a also holds group 3 over group 4,
+# group 4 over group 5 and group 5 over a far leaf, which its own walk never
+# reaches, so that the mix does not depend on words that earlier phases left
+# in the banks. Once group 2 of b is written over a, the groups name each
+# other down five levels and 32,768 paths reach group 5. A walk of the mix
+# would read 70,217 nodes with no touched node below level 5, so the read
+# bound ends it and the level bound never can.
+FAN_WIDTH = 8
+FAN_LEAF = 41
+FAN_FAR = 42
+
+
+def fan_group(index):
+    return 1 + (index - 1) * FAN_WIDTH
+
+
+def fan_chain(nodes, chain, end):
+    """Every node of a group in chain names the whole next group, and those of the last group name node end."""
+    for group, below in zip(chain, chain[1:] + (None,)):
+        first, count = (fan_group(below), FAN_WIDTH) if below else (end, 1)
+        for node in range(fan_group(group), fan_group(group) + FAN_WIDTH):
+            nodes[node] = model.encode_node(*WORLD, first, count, leaf=False)
+
+
+def fan_update_nodes(chain, leaf):
+    nodes = [0] * model.NODES
+    nodes[0] = model.encode_node(*WORLD, fan_group(chain[0]), FAN_WIDTH, leaf=False)
+    fan_chain(nodes, chain, FAN_LEAF)
+    nodes[FAN_LEAF] = model.encode_node(*leaf)
+    return nodes
+
+
+@functools.lru_cache(maxsize=None)
+def fan_update_cases():
+    rng = random.Random(1313)
+    arm = make_arm(rng)
+    old = fan_update_nodes((1, 2), CUT_TABLE)
+    fan_chain(old, (3, 4, 5), FAN_FAR)
+    old[FAN_FAR] = model.encode_node(FAR_POINT, FAR_POINT)
+    first = CaseBuilder("fan_update_a", arm, old)
+    second = CaseBuilder("fan_update_b", arm, fan_update_nodes((2, 3), CUT_BLOCK))
+    chosen = pick(second, first, rng, 1, True, 0.35, min_starts=96)
+    chosen += pick(second, first, rng, 1, False, 0.015, max_tests=1)
+    rng.shuffle(chosen)
+    shared_edges((first, second), rng, chosen)
+    return first, second
+
+
+def case_fan_update_a():
+    return fan_update_cases()[0]
+
+
+def case_fan_update_b():
+    return fan_update_cases()[1]
+
+
 # A commit that meets edges in progress. Arm a is a random arm with its
 # spheres listed from the hand down, so that those on frame 1 come last in the
 # commit. Arm b keeps a's joints but for a base link 1.6 m long that points
@@ -1268,6 +1329,8 @@ CASES = {
     "workload": case_workload,
     "cut_update_a": case_cut_update_a,
     "cut_update_b": case_cut_update_b,
+    "fan_update_a": case_fan_update_a,
+    "fan_update_b": case_fan_update_b,
     "commit_race_a": case_commit_race_a,
     "commit_race_b": case_commit_race_b,
 }

@@ -1,5 +1,6 @@
 """Checks of the reference model and of the committed test cases."""
 
+import collections
 import math
 import os
 import random
@@ -16,7 +17,7 @@ import make_cases
 CASES_DIR = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
 CASE_NAMES = ("smoke", "random_a", "random_b", "full_tree", "store_fill", "bank_conflict", "thin_odd",
               "list_fill", "reuse", "order_hold", "workload", "random_a_count", "random_b_count",
-              "cut_update_a", "cut_update_b", "commit_race_a", "commit_race_b")
+              "cut_update_a", "cut_update_b", "fan_update_a", "fan_update_b", "commit_race_a", "commit_race_b")
 GUARD_LIMIT = model.GUARD - 1
 
 # count cases and the random cases whose arm they keep
@@ -233,6 +234,52 @@ def check_full_tree(case):
         raise AssertionError("full_tree has no colliding edge")
 
 
+def walk_reads(tree, centres, radii):
+    """Reads of a whole walk for one pose and the level of its deepest touched inner node.
+
+    A node is read once for every path to it. A touched leaf would end the walk
+    sooner, so the count is an upper bound.
+    """
+    paths = {(0, (1 << model.SPHERES) - 1): 1}
+    reads = 1
+    deepest = 0
+    for level in range(model.MAX_LEVEL + 1):
+        following = collections.Counter()
+        for (node, mask), count in paths.items():
+            hits = 0
+            for k in range(model.SPHERES):
+                if mask >> k & 1 and model.sphere_touches_box(centres[k], radii[k], tree.lo[node], tree.hi[node]):
+                    hits |= 1 << k
+            if hits == 0 or tree.leaf[node]:
+                continue
+            deepest = level
+            for child in range(tree.first[node], tree.first[node] + tree.count[node]):
+                following[(child, hits)] += count
+                reads += count
+        if not following:
+            break
+        paths = following
+    return reads, deepest
+
+
+def check_fan_update(first, second, written):
+    """Walks of either tree stay within 2,048 reads, and those of the mix end only at the read bound."""
+    mixed = list(first.tree.words)
+    for node in written:
+        mixed[node] = second.tree.words[node]
+    radii = np.array(first.geometry.radius) + model.GUARD
+    for index in range(len(first.edges)):
+        centres = model.sphere_centres(first.geometry, first.edge(index).start_angles)
+        for name, tree in ((first.name, first.tree), (second.name, second.tree)):
+            reads, _ = walk_reads(tree, centres, radii)
+            if reads > model.NODES:
+                raise AssertionError(f"{name}: a walk for edge {index} reads {reads} nodes")
+        # A walk without the read bound must take far longer than the bench allows.
+        reads, deepest = walk_reads(model.Tree(mixed), centres, radii)
+        if reads < 16 * model.NODES or deepest >= model.MAX_LEVEL:
+            raise AssertionError(f"the mix reads {reads} nodes for edge {index}, down to level {deepest}")
+
+
 class CaseFileTest(unittest.TestCase):
     def test_cases_match_model(self):
         with ProcessPoolExecutor(max_workers=4) as pool:
@@ -296,6 +343,16 @@ class CaseFileTest(unittest.TestCase):
         centres = model.sphere_centres(first.geometry, first.edge(0).start_angles)
         with self.assertRaises(ValueError):
             model.Tree(mixed).walk(centres, np.array(first.geometry.radius) + model.GUARD)
+
+    def test_fan_update_ends_at_the_read_bound(self):
+        first = model.Case(os.path.join(CASES_DIR, "fan_update_a"))
+        second = model.Case(os.path.join(CASES_DIR, "fan_update_b"))
+        self.assertEqual(first.edges, second.edges)
+        self.assertEqual(first.vertices, second.vertices)
+        group = make_cases.fan_group(2)
+        check_fan_update(first, second, range(group, group + make_cases.FAN_WIDTH))
+        with self.assertRaises(AssertionError):
+            check_fan_update(first, second, [])
 
     def test_commit_race_mix_hits(self):
         first = model.Case(os.path.join(CASES_DIR, "commit_race_a"))

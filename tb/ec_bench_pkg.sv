@@ -59,9 +59,11 @@ package ec_bench_pkg;
   localparam int MBIST_RACE_FIRST = 22;
   localparam int MBIST_RACE_ATTEMPTS = 8;
 
-  // A presetn that cuts a tree update leaves a loop in the banks. The engine
-  // reads IDLE 814 ns after HOLD is written again, and we allow about twice that.
+  // A presetn that cuts a tree update leaves a loop or a deep fan-out in the
+  // banks. The engine reads IDLE 814 ns and 117,394 ns after HOLD is written
+  // again, and we allow about twice each.
   localparam real CUT_UPDATE_IDLE_NS = 1600.0;
+  localparam real FAN_UPDATE_IDLE_NS = 240000.0;
 
   // Load port closing: its causes, the reserved word's first offer in core
   // cycles after the trigger, and the attempts to meet the closing cycle
@@ -1792,29 +1794,33 @@ package ec_bench_pkg;
         any_verdict[int'(edge_queue[k][47:32])] = 1'b1;
     endtask
 
-    // A presetn in the middle of a tree update: node 2 of tree b goes in over
-    // tree a, which leaves nodes 1 and 2 naming each other, and the presetn
-    // clears HOLD with edges queued. Once HOLD is set again, the engine must
-    // reach IDLE in a bounded time and open the load port, and after the
-    // update has been run again the queue's new edges get the model's verdicts.
-    task test_cut_update();
+    // A presetn in the middle of a tree update: a few nodes of tree b go in over
+    // tree a, and the presetn clears HOLD with edges queued. Once HOLD is set
+    // again, the engine must reach IDLE in a bounded time and open the load
+    // port, and after the update has been run again the queue's new edges get
+    // the model's verdicts.
+    task cut_tree_update(input string old_case, input string new_case, input int first_node, input int node_count,
+                         input real idle_limit_ns);
       logic [31:0] status;
       real         hold_ns;
       real         idle_ns;
       bit          idle;
 
-      setup_case("cut_update_a");
+      setup_case(old_case);
       set_hold(1'b1);
       wait_status_bit(IDLE, 1'b1, "IDLE");
-      read_case_files("cut_update_b");
+      read_case_files(new_case);
       queue_unjudged_edges(0, scene.edge_total);
       stream(0, 100);
       while (edge_queue.size() > 0 || edge_valid)
         wait_core_cycles(1);
 
-      load_addr_queue.push_back(12'h002);
-      load_data_queue.push_back(scene.nodes[2]);
-      run_loads("node 2 of the new tree");
+      // the cut
+      for (int n = first_node; n < first_node + node_count; n++) begin
+        load_addr_queue.push_back(12'(n));
+        load_data_queue.push_back(scene.nodes[n]);
+      end
+      run_loads($sformatf("nodes %0d to %0d of %s", first_node, first_node + node_count - 1, new_case));
       assert_apb_reset();
       wait_pclk_cycles(3);
       release_apb_reset();
@@ -1822,27 +1828,36 @@ package ec_bench_pkg;
       hold_ns = $realtime;
       set_hold(1'b1);
       idle = 1'b0;
-      while (!idle && $realtime - hold_ns < CUT_UPDATE_IDLE_NS) begin
+      while (!idle && $realtime - hold_ns < idle_limit_ns) begin
         read_status(status);
         idle = status[IDLE] === 1'b1;
       end
       idle_ns = $realtime - hold_ns;
       if (!idle) begin
-        fail($sformatf("STATUS.IDLE did not return within %0.0f ns of setting HOLD after presetn cut a tree update (STATUS %03h)",
-                       CUT_UPDATE_IDLE_NS, status[8:0]));
+        fail($sformatf("STATUS.IDLE did not return within %0.0f ns of setting HOLD after presetn cut the update to %s (STATUS %03h)",
+                       idle_limit_ns, new_case, status[8:0]));
         finish_run();
       end
-      $display("IDLE read %0.0f ns after HOLD was set again, bound %0.0f ns", idle_ns, CUT_UPDATE_IDLE_NS);
-      wait_load_ready("after the engine was idle again");
+      $display("IDLE read %0.0f ns after HOLD was set again on the cut update to %s, bound %0.0f ns",
+               idle_ns, new_case, idle_limit_ns);
+      wait_load_ready({"after the engine was idle again on the cut update to ", new_case});
 
       // the update again from its start
       load_memories();
       set_hold(1'b0);
-      wait_for_verdicts("the edges queued behind the cut update");
+      wait_for_verdicts({"the edges queued behind the cut update to ", new_case});
       queue_all_edges();
       stream(10, 80);
-      wait_for_verdicts("cut_update_b after the update was run again");
-      check_counters("after the cut update");
+      wait_for_verdicts({new_case, " after the update was run again"});
+      check_counters({"after the cut update to ", new_case});
+    endtask
+
+    // The mix of the first pair is a loop, whose walks end at the level bound.
+    // That of the second fans out eightfold down five levels, and its walks end
+    // at the read bound.
+    task test_cut_update();
+      cut_tree_update("cut_update_a", "cut_update_b", 2, 1, CUT_UPDATE_IDLE_NS);
+      cut_tree_update("fan_update_a", "fan_update_b", 9, 8, FAN_UPDATE_IDLE_NS);
     endtask
 
     // Commits against HOLD. The queue holds RACE_EDGES edges under HOLD while
