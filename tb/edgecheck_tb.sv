@@ -111,31 +111,39 @@ module edgecheck_tb;
   end
 
   // APB requester
+  // We drive the port and look at the answer only on falling edges, clear of the rising edges that
+  // the completer acts on, since a simulator may let a process woken by a rising edge change an input
+  // before the design has sampled it there. A request posted within half a cycle of the rising edge
+  // that completes an access starts its setup phase on the next falling edge, back to back.
   initial begin
     int waits;
+    @(negedge pclk);
     forever begin
-      wait (bench.apb_pending);
-      apb_psel <= 1'b1;
-      apb_penable <= 1'b0;
-      apb_pwrite <= bench.apb_request_write;
-      apb_paddr <= bench.apb_request_addr;
-      apb_pwdata <= bench.apb_request_data;
-      @(posedge pclk);
-      apb_penable <= 1'b1;
-      waits = 0;
-      forever begin
+      if (bench.apb_pending !== 1'b1) begin
+        apb_psel <= 1'b0;
+        apb_penable <= 1'b0;
+        @(negedge pclk);
+      end else begin
+        apb_psel <= 1'b1;
+        apb_penable <= 1'b0;
+        apb_pwrite <= bench.apb_request_write;
+        apb_paddr <= bench.apb_request_addr;
+        apb_pwdata <= bench.apb_request_data;
+        @(negedge pclk);
+        apb_penable <= 1'b1;
+        waits = 0;
+        while (apb_pready !== 1'b1 && waits < APB_WAIT_LIMIT) begin
+          @(negedge pclk);
+          waits++;
+        end
+        bench.apb_response_data = apb_prdata;
+        bench.apb_response_error = apb_pslverr;
         @(posedge pclk);
-        if (apb_pready === 1'b1 || waits >= APB_WAIT_LIMIT)
-          break;
-        waits++;
+        bench.apb_response_waits = waits;
+        bench.apb_response_ns = $realtime;
+        bench.apb_pending = 1'b0;
+        @(negedge pclk);
       end
-      bench.apb_response_data = apb_prdata;
-      bench.apb_response_error = apb_pslverr;
-      bench.apb_response_waits = waits;
-      bench.apb_response_ns = $realtime;
-      apb_psel <= 1'b0;
-      apb_penable <= 1'b0;
-      bench.apb_pending = 1'b0;
     end
   end
 
