@@ -193,7 +193,7 @@ Flow control and reset
 Registers
 ---------
 
-APB accesses take a 32-bit word at ``apb_paddr[11:2]``. ``apb_paddr[1:0]`` is ignored. Registers in the pclk domain complete in the access phase with no wait state. A write to a pclk register takes effect at the pclk edge that ends its setup phase, before the access completes, so HOLD can reach the core before the CTRL write completes. Bits outside the listed fields read 0 and writes to them are ignored, so CTRL keeps only HOLD. Registers in the core domain (marked core) take a few pclk cycles, through a request/acknowledge crossing. A CMD write that sets MBIST_START or CLEAR_ERRORS needs the core's answer, so it takes the crossing too and may add wait states. While presetn is low, and until the registered pclk reset tree has released the completer after it, the completer takes no access and writes no register, and ``apb_pready`` and ``apb_pslverr`` stay low. An access in progress when presetn falls, or started before the release, waits in its access phase and completes normally after the release. A write is performed at that point, so a CTRL write of 1 that meets presetn leaves CTRL.HOLD set. An access to an unmapped address, a write to a read-only register, and any access to a core register or to CMD while the core is in reset, or after ``core_rst_n`` rises until CORE_UP reads 1, complete with ``apb_pslverr`` and change nothing. A read of CMD returns 0. With the core up, a CMD write with no command bit set completes without ``apb_pslverr`` and does nothing. A CMD write is taken as a whole, so if one of its bits is refused, it completes with ``apb_pslverr`` and none of them takes effect. The pclk side learns of a core reset through a two-flop synchroniser, so an access that has already been handed to the core when the reset arrives also completes with ``apb_pslverr``.
+APB accesses take a 32-bit word at ``apb_paddr[11:2]``. ``apb_paddr[1:0]`` is ignored. Registers in the pclk domain complete in the access phase with no wait state. A write to a pclk register takes effect at the pclk edge that ends its setup phase, before the access completes, so HOLD can reach the core before the CTRL write completes. Bits outside the listed fields read 0 and writes to them are ignored, so CTRL keeps only HOLD. Registers in the core domain (marked core) take a few pclk cycles, through a request/acknowledge crossing. A CMD write that sets MBIST_START or CLEAR_ERRORS needs the core's answer, so it takes the crossing too and may add wait states. While presetn is low, and until the registered pclk reset tree has released the completer after it, the completer takes no access and writes no register, and ``apb_pready`` and ``apb_pslverr`` stay low. An access in progress when presetn falls, or started before the release, waits in its access phase and completes normally after the release. The access is taken again at that point, so a CTRL write of 1 that meets presetn leaves CTRL.HOLD set. A CMD write that the core had already carried out before presetn fell is taken again too, and is judged as a new one. An MBIST start then completes with ``apb_pslverr``, because presetn cleared HOLD, while the march it started runs on, so after a presetn software reads STATUS rather than trust the outcome of a CMD write that it met. An access to an unmapped address, a write to a read-only register, and any access to a core register or to CMD while the core is in reset, or after ``core_rst_n`` rises until CORE_UP reads 1, complete with ``apb_pslverr`` and change nothing. A read of CMD returns 0. With the core up, a CMD write with no command bit set completes without ``apb_pslverr`` and does nothing. A CMD write is taken as a whole, so if one of its bits is refused, it completes with ``apb_pslverr`` and none of them takes effect. The pclk side learns of a core reset through a two-flop synchroniser, so an access that has already been handed to the core when the reset arrives also completes with ``apb_pslverr``.
 
 .. list-table::
    :header-rows: 1
