@@ -330,3 +330,30 @@ One row a run that decided something. WNS, TNS and hold are at SS from the flow'
      -
      -
      -
+   * - Release 1.4 sign-off
+     - tile
+     - GDS from the mended RTL, whole sign-off with the release bars: PASS
+     - +21.9 (sign-off)
+     - 0
+     - +4.6 at FF (sign-off)
+     - 0
+     - 0
+     - 7,870
+   * - Release 1.4 sign-off
+     - top
+     - GDS from the mended RTL, whole sign-off with the release bars: PASS
+     - +21.8 (sign-off)
+     - 0
+     - +3.4 at FF (sign-off)
+     - 5
+     - 0
+     - 9,085 (spine)
+   * - Release 1.4 sign-off
+     - engine, flat
+     - flat timing, clock at SS and FF, and drop; hand-off timing met at every corner in both modes
+     - +8.7 (+15.4 on the hand-off parasitics)
+     - 0
+     - +5.1 at FF (+3.4 on the hand-off parasitics)
+     -
+     -
+     -
