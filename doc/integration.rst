@@ -5,9 +5,9 @@ The engine (``edgecheck``) goes into the processor as one hard block. Inside it,
 
 ``make top`` builds the block's hand-off views under ``build/edgecheck/views``: the LEF abstract, the GDS, a Liberty view for each corner (SS, TT and FF), the netlist, the SPEF and the SDC of both modes. ``make handoff`` gathers both levels under ``build/handoff`` with a SPEF for each corner from sign-off's extraction, constraints that read without the project's helpers, and a manifest with each file's SHA-256. Ports, registers and word formats are in the interface document. The specification derives the sizes, budgets and shares that this document uses.
 
-The RTL is that of commit 4ffe4bb, unchanged since release 1.2. Both levels' layouts are new in release 1.3 (record Release 1.3 sign-off): each level carries spare cells for metal-only ECOs, and the top's floorplan and upper power straps changed. A tile's walk goes depth first once its stored items and reads in flight reach the take limit, with a 64-entry item store, eight request credits and twelve tags (specification, section Tree walk). In the bench's workload run the engine makes about 23,300 sphere-box tests and 7,760 tree-bank reads per 1,000 cycles, against goals of 22,500 and 7,500 (record Workload cycles), and the release runs' bench read 23,551 and 7,839 in its measured window. The top's final-netlist proof matches every x of the RTL, and found the top's final netlist equivalent to its RTL, spares included.
+The RTL is that of the release 1.4 freeze, commit 400fd61. Both levels' layouts are new in release 1.4, built from the mended RTL (record Release 1.4 sign-off). A tile's walk goes depth first once its stored items and reads in flight reach the take limit, with a 64-entry item store, eight request credits and twelve tags (specification, section Tree walk). In the bench's workload run the engine makes about 23,300 sphere-box tests and 7,760 tree-bank reads per 1,000 cycles, against goals of 22,500 and 7,500 (record Workload cycles), and the release runs' bench read 23,560 and 7,837 in its measured window. The top's final-netlist proof matches every x of the RTL, and found the top's final netlist equivalent to its RTL, spares included.
 
-Measured figures come from the release sign-off runs of both levels and the layouts they judged (record Release 1.3 sign-off, commit b129124) unless a table names another record. The tile's outline grew from 106.65 to 107.19 um with its spare cells, which moved the top's outline and bump grid, and the top's spine grew from 119.88 to 133.92 um. The tile's clock tree path behind core_clk is 165 to 227 ps (minimum) and 214 to 282 ps (maximum) at SS over the views' tables, 128 to 180 and 166 to 222 ps at TT, and 107 to 151 and 141 to 189 ps at FF. The tile draws 7.60 mW under the workload (7.71 mW at release 1.2) and the engine 161.8 mW with each tile still configured at 7.71 mW. Timed flat on the router's parasitics, the engine's setup at SS is +10.9 ps, and on the hand-off parasitics +14.4 ps. Both levels' release sign-off runs read SIGNOFF PASS, and every one of the project's own checks that follow them passed, the hand-off timing of each level and of the engine flat included. Figures that rest on the SRAMs' abstract views, their typical-only Liberty or their assumed power are marked as estimates.
+Measured figures come from the release sign-off runs of both levels and the layouts they judged (record Release 1.4 sign-off, commit 7b9e7b3) unless a table names another record. The outlines are those of release 1.3, with the tile 107.19 um square and the top's spine 133.92 um tall, so the top's outline and bump grid did not move. The tile's clock tree path behind core_clk is 185 to 256 ps (minimum) and 224 to 294 ps (maximum) at SS over the views' tables, 143 to 197 and 172 to 228 ps at TT, and 118 to 162 and 144 to 190 ps at FF. The tile draws 7.89 mW under the workload (7.60 mW at release 1.3) and the engine 162.4 mW with each tile configured at 7.89 mW. Timed flat on the router's parasitics, the engine's setup at SS is +8.7 ps, and on the hand-off parasitics +15.4 ps. Both levels' release sign-off runs read SIGNOFF PASS, and every one of the project's own checks that follow them passed, the hand-off timing of each level and of the engine flat included. Figures that rest on the SRAMs' abstract views, their typical-only Liberty or their assumed power are marked as estimates.
 
 Outline and pins
 ----------------
@@ -22,13 +22,13 @@ The block's origin is its south-west corner. The tile rows sit against the core'
      - source
    * - die
      - 463.158 x 350.46 um (162,318 um2)
-     - LEF abstract, record Release 1.3 sign-off
+     - LEF abstract, record Release 1.4 sign-off
    * - spine height
      - 133.92 um
-     - top floorplan check, record Release 1.3 sign-off
+     - top floorplan check, record Release 1.4 sign-off
    * - tile
      - 107.19 x 107.19 um (11,490 um2)
-     - tile LEF abstract, record Release 1.3 sign-off
+     - tile LEF abstract, record Release 1.4 sign-off
 
 The abstract obstructs every layer from M1 to M9 over the whole outline, so the processor routes nothing across the block. Inside the block, M8 and M9 carry power alone.
 
@@ -70,9 +70,9 @@ The abstract obstructs every layer from M1 to M9 over the whole outline, so the 
    * - ``VDD``, ``VSS``
      - top face, straps over the whole block
      - M9
-     - 46 straps each
+     - 92 straps each
 
-Apart from core_clk, the west pins run along the spine's edge from south to north in the order of the table, starting 3 um above the spine's south side. They are spaced evenly to fill that edge with a gap of four pitches between groups, so the pitch follows the spine height. With the 133.92 um spine, 220 pins and 20 gap pitches share 127.92 um, which gives 0.533 um, rounded down to eleven M4 tracks: the pitch is 0.528 um, and the pins run from 111.28 um to 235.36 um above the origin. The load pins lie on M7, the only signal layer that crosses the north tiles, at a pitch of 0.256 um from 213.39 um to 249.49 um. The power grid's stage moves each load pin that falls on the track of an M7 strap to the nearest free track (22 pins), so neighbouring load pins can stand 0.128 to 0.768 um apart; the LEF abstract gives every position.
+Apart from core_clk, the west pins run along the spine's edge from south to north in the order of the table, starting 3 um above the spine's south side. They are spaced evenly to fill that edge with a gap of four pitches between groups, so the pitch follows the spine height. With the 133.92 um spine, 220 pins and 20 gap pitches share 127.92 um, which gives 0.533 um, rounded down to eleven M4 tracks: the pitch is 0.528 um, and the pins run from 111.28 um to 235.36 um above the origin. The load pins lie on M7, the only signal layer that crosses the north tiles, at a pitch of 0.256 um from 213.39 um to 249.49 um. The power grid's stage moves each load pin that falls on the track of an M7 strap to the nearest free track (22 pins), so the spacing of neighbouring load pins varies. The LEF abstract gives every position.
 
 The full pin list with coordinates is in the LEF abstract. The top's layout flow writes it at its last stage (``flow/top/final.tcl``) to ``build/edgecheck/edgecheck.lef`` and copies it into the views. ``flow/top/pins.tcl`` places the pins.
 
@@ -91,29 +91,29 @@ Every port budget counts from the mean clock arrival at the engine's registers, 
      - limit
      - source
    * - core_clk mean arrival at the spine's registers
-     - 529.6 ps at SS, 400.6 ps at TT, 327.8 ps at FF
+     - 530.2 ps at SS, 400.9 ps at TT, 328.1 ps at FF
      -
-     - record Release 1.2 sign-off
+     - record Release 1.4 sign-off
    * - largest offset of a core_clk port register from that mean, SS
-     - 23.1 ps
+     - 14.3 ps
      - 47.6 ps (5% of the period)
-     - record Release 1.2 sign-off
+     - record Release 1.4 sign-off
    * - pclk mean arrival, SS
-     - 128.4 ps
+     - 115.4 ps
      -
-     - record Release 1.2 sign-off
+     - record Release 1.4 sign-off
    * - core_clk skew across the engine (spine and tiles timed flat), SS and FF
-     - 60.7 ps at SS, 33.7 ps at FF
+     - 45.3 ps at SS, 36.0 ps at FF
      - 120 ps
-     - record Release 1.2 sign-off
+     - record Release 1.4 sign-off
    * - core_clk skew within a tile, SS and FF
-     - 29.3 ps at SS, 24.0 ps at FF
+     - 22.4 ps at SS, 17.5 ps at FF
      - 60 ps
-     - record Release 1.2 sign-off
+     - record Release 1.4 sign-off
    * - largest insertion delay, clock pin to any flop, SS
-     - 558.4 ps, 597.0 ps with the late derate
+     - 560.5 ps, 601.5 ps with the late derate
      - 650 ps
-     - record Release 1.2 sign-off
+     - record Release 1.4 sign-off
 
 Port budgets
 ------------
@@ -156,7 +156,7 @@ Each budget is the share of the period that the processor uses outside the engin
      - held at 0
      - held at 1
 
-The release run met every budget in both modes at SS, TT and FF. Over all paths the worst setup slack was +22.3 ps (mission, SS) and the worst hold slack +4.1 ps (mission, FF), and shift had +0.77 ns of setup at SS (record Release 1.3 sign-off). Timed flat on the router's parasitics, with every tile linked from its own netlist, the engine has +10.9 ps of setup at SS and +5.1 ps of hold at FF in mission mode, and no failing path in either mode at any corner; on the hand-off parasitics it has +14.4 ps and +4.1 ps. Paths that touch an SRAM are estimates, because the SRAMs have a typical view only, derated by 10% each way for the corners.
+The release run met every budget in both modes at SS, TT and FF. Over all paths the worst setup slack was +21.8 ps (mission, SS) and the worst hold slack +3.4 ps (mission, FF), and shift had +0.77 ns of setup at SS (record Release 1.4 sign-off). Timed flat on the router's parasitics, with every tile linked from its own netlist, the engine has +8.7 ps of setup at SS and +5.1 ps of hold at FF in mission mode, and no failing path in either mode at any corner; on the hand-off parasitics it has +15.4 ps and +3.4 ps. Paths that touch an SRAM are estimates, because the SRAMs have a typical view only, derated by 10% each way for the corners.
 
 Every pin of the block is within the cells' slew limit of 0.32 ns. The top's routed ECO mends each net over it at its driver, with a stronger cell of the same function and, where that is not enough, a buffer halfway to the load (record Top slew ECO). In the release run the worst pin reads 0.301 ns at SS and 0.294 ns at FF (record Release 1.0 sign-off).
 
@@ -219,19 +219,19 @@ The specification holds every cell of the engine to 3% of the supply on each rai
      - value
      - source
    * - static drop at 1.25 times the virus, every cell of the engine solved flat
-     - 1.351% (VDD), 1.166% (VSS); tile cells at most 0.629% (VDD) and 0.685% (VSS)
-     - record Release 1.3 sign-off, estimate
-   * - static drop of the top alone at 1.25 times the virus, each tile drawing 7.71 mW at its pins
-     - 1.221% (VDD), 1.022% (VSS), against the top's 2.2%
-     - record Release 1.3 sign-off, estimate
+     - 1.339% (VDD), 1.153% (VSS); tile cells at most 0.593% (VDD) and 0.658% (VSS)
+     - record Release 1.4 sign-off, estimate
+   * - static drop of the top alone at 1.25 times the virus, each tile drawing 7.89 mW at its pins
+     - 1.211% (VDD), 1.011% (VSS), against the top's 2.2%
+     - record Release 1.4 sign-off, estimate
    * - static drop of the tile alone at 1.25 times the virus, from ideal pins
-     - 0.282% (VDD), 0.273% (VSS), against the tile's 0.8%
-     - record Release 1.3 sign-off, estimate
+     - 0.309% (VDD), 0.234% (VSS), against the tile's 0.8%
+     - record Release 1.4 sign-off, estimate
    * - power under the workload, TT
-     - 161.8 mW, of which 143.4 mW in the eight tiles (configured at 7.71 mW each) and the 14 SRAMs
-     - record Release 1.3 sign-off, estimate
+     - 162.4 mW, of which 144.9 mW in the eight tiles (configured at 7.89 mW each) and the 14 SRAMs
+     - record Release 1.4 sign-off, estimate
 
-They are estimates because the SRAMs draw the specification's assumed power on top of their Liberty view (3 mW for a 256x128 macro and 2 mW for a 256x64, read every cycle). In the top's own drop analysis each tile draws 7.71 mW at its power pins, the tile's power in the workload's 3,000-cycle window at release 1.2; its own run now measures 7.60 mW, so the top's figures are slightly high. The flat solve loads each tile copy's cells one by one with the tile run's power, scaled by that copy's own test count in the same window of the top's workload, so each copy draws its share of the engine's work. The flat solve leaves 1.65 points (VDD) and 1.83 points (VSS) of the 3% unused, which is headroom and not an allocation.
+They are estimates because the SRAMs draw the specification's assumed power on top of their Liberty view (3 mW for a 256x128 macro and 2 mW for a 256x64, read every cycle). In the top's own drop analysis each tile draws 7.89 mW at its power pins, the power that the tile's own release run measures in the workload's 3,000-cycle window. The flat solve loads each tile copy's cells one by one with the tile run's power, scaled by that copy's own test count in the same window of the top's workload, so each copy draws its share of the engine's work. Whatever the flat solve leaves of the 3% unused is headroom and not an allocation.
 
 Resets
 ------
@@ -418,10 +418,10 @@ Both levels carry groups of spare cells, so that a fix found after tape-out can 
      - 720
      - 84.0 um2
    * - top (spine, channels and strips)
-     - 52
+     - 53
      - 1
-     - 1,040
-     - 121.3 um2
+     - 1,060
+     - 123.6 um2
 
 Spare instances are named ``spare_gNN_KIND_K`` (group NN, kind as in the list above, for example ``spare_g07_nand2_1``), and their tie nets ``spare_gNN_lo_S``, so the prefix ``spare_`` marks them in the netlist, the DEF and the SPEF of the hand-off. Their outputs drive nothing, so they add no function, and both levels' final-netlist proofs match every key point with them in. They draw leakage only, which the power figures include.
 

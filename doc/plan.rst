@@ -374,7 +374,7 @@ Floorplan
 Tile
 ~~~~
 
-A tile is square and placed at 68% utilisation. Its side follows from the synthesized cell area, scan flops included, times 1.04 for taps, port buffers and repair, plus its spare cells: 7,111.6 um2 of cells and 84.0 um2 of spares give a core of 105.03 um and a die of 107.19 um (record Release 1.3 sign-off). Every pin sits on M5 along the spine-facing edge, which is the south edge in the tile's own frame, three tracks apart. core_clk is at the west end, so that in both rows the clock pin is the corner nearest the clock entry. Then come the reset and test pins, the configuration bus and the task bus, the node request and response pins in the middle of the edge, and the result pins. One pin map serves every copy, so the node pins are centred to keep the farthest tile's node bus short. Tile signals use M1 to M6.
+A tile is square and placed at 68% utilisation. Its side follows from the synthesized cell area, scan flops included, times 1.04 for taps, port buffers and repair, plus its spare cells: 7,117.7 um2 of cells and 84.0 um2 of spares give a core of 105.03 um and a die of 107.19 um (record Release 1.4 sign-off). Every pin sits on M5 along the spine-facing edge, which is the south edge in the tile's own frame, three tracks apart. core_clk is at the west end, so that in both rows the clock pin is the corner nearest the clock entry. Then come the reset and test pins, the configuration bus and the task bus, the node request and response pins in the middle of the edge, and the result pins. One pin map serves every copy, so the node pins are centred to keep the farthest tile's node bus short. Tile signals use M1 to M6.
 
 Top
 ~~~
@@ -469,18 +469,18 @@ Hold repair pads only the paths that miss its margin. A repair that also kept sl
      - flat engine at SS
    * - insertion delay, clock pin to any flop
      - 650 ps, and 620 ps with the late derate to keep 30 ps in hand
-     - 535.2 ps, 573.7 ps with the late derate
+     - 560.5 ps, 601.5 ps with the late derate
    * - skew within a tile
      - 60 ps
-     - 32.7 ps (24.5 ps at FF)
+     - 22.4 ps (17.5 ps at FF)
    * - skew across the engine
      - 120 ps
-     - 59.8 ps (36.0 ps at FF)
+     - 45.3 ps (36.0 ps at FF)
    * - port registers from the mean arrival
      - 5% of the period (48 ps)
-     - 13.9 ps (top, SS), 15.0 ps (tile, SS)
+     - 14.3 ps (top, SS), 7.2 ps (tile, SS)
 
-The figures are those of record Release 1.3 sign-off, measured flat on the routed engine (``make flat-clock``); the port-register window is sign-off's. The latest flop is a register of the in-flight table in the spine, 535.2 ps after the pin at SS and 573.7 ps with the late derate, 46 ps inside the 620 ps the plan aims for. The spine's registers now follow the tiles' flops, so the tile's latency and the top's path to its pin set the insertion together.
+The figures are those of record Release 1.4 sign-off, measured flat on the routed engine (``make flat-clock``); the port-register window is sign-off's. The latest flop is a sphere register of tile 5, 560.5 ps after the pin at SS and 601.5 ps with the late derate, inside the 620 ps the plan aims for. The spine's registers now follow the tiles' flops, so the tile's latency and the top's path to its pin set the insertion together.
 
 Power
 -----
@@ -504,7 +504,7 @@ The drop limit of 3% a rail at 1.25 times the virus power is shared between the 
 
 Each level keeps at least 10% of its share in hand, so that an ECO that wakes spares, or an SRAM that draws a little more than its model, does not cross it: the top at most 1.584% a rail at the virus, the tile at most 0.576%, and the flat engine at most 2.7% at 1.25 times the virus.
 
-In release 1.2 the top's worst drop was 1.718% on VSS at the virus, at a clock leaf buffer beside tree bank 6, where the nearest VSS bumps are about 35 um away. Most of that drop lay in the thin top metals between the bumps and the spine. The top's M8 and M9 straps are therefore 1.4 um wide every 5 um for each net, VDD and VSS 2.5 um apart, where release 1.2 had 1.6 um every 10 um. That is twice the metal on both layers and four straps of each net under every bump landing, and 1.4 um is the widest strap that keeps the 1 um spacing that the rules ask between straps wider than 1 um. On a trial build of the new floorplan the drop at the virus went from 1.24% to 1.06% on VDD and from 1.38% to 0.76% on VSS. In the release run the top reads 0.977% (VDD) and 0.818% (VSS) at the virus, the tile 0.226% and 0.218%, and the flat engine 1.351% and 1.166% at 1.25 times the virus (record Release 1.3 sign-off). Signals stop at M7, so this change takes no signal track. M2 to M7 keep the straps of release 1.2, so no M2 to M6 track is taken from the node buses or the test-unit rows. The clock buffers of 16x and more that stood within 2 um of an SRAM's side are still moved 3 um away by the top's routed ECO.
+In release 1.2 the top's worst drop was 1.718% on VSS at the virus, at a clock leaf buffer beside tree bank 6, where the nearest VSS bumps are about 35 um away. Most of that drop lay in the thin top metals between the bumps and the spine. The top's M8 and M9 straps are therefore 1.4 um wide every 5 um for each net, VDD and VSS 2.5 um apart, where release 1.2 had 1.6 um every 10 um. That is twice the metal on both layers and four straps of each net under every bump landing, and 1.4 um is the widest strap that keeps the 1 um spacing that the rules ask between straps wider than 1 um. On a trial build of the new floorplan the drop at the virus went from 1.24% to 1.06% on VDD and from 1.38% to 0.76% on VSS. In the release run the top reads 0.969% (VDD) and 0.809% (VSS) at the virus, the tile 0.247% and 0.187%, and the flat engine 1.339% and 1.153% at 1.25 times the virus (record Release 1.4 sign-off). Signals stop at M7, so this change takes no signal track. M2 to M7 keep the straps of release 1.2, so no M2 to M6 track is taken from the node buses or the test-unit rows. The clock buffers of 16x and more that stood within 2 um of an SRAM's side are still moved 3 um away by the top's routed ECO.
 
 The virus is the bench's workload run. The SRAMs draw 3 mW each (256x128) and 2 mW (256x64), read every cycle. Its figures are averages over the run's measured window, which lies inside the tiles' walks. Every test unit busy and every bank read in every cycle cannot hold at the start and end of each walk, where the root's 16 spheres take six cycles and the last reads drain, so the goals ask for 93.75% of the ceiling. The scheduler stays full in that window: every tile holds at least one task in every cycle and both of its tasks in at least 99% of the cycles, counted at the tile ports as tasks sent less results returned. A tile is one task short for nine cycles after each result (spine result register, in-flight entry, pick, pose, task register and transport register), so all eight hold two at once in about 98.5% of the cycles.
 
@@ -613,9 +613,9 @@ About 1% of a level's cell area goes to spares, and never more than 2%. The tile
      - 1.36% of 9,104.4 um2
      - 44.7 um
 
-The tile's outline counts the spares. The floorplan adds the area of the grid's groups to the synthesized area times 1.04 before it sizes the core at 68%: 7,111.6 um2 of cells and 84.0 um2 of spares give a core of 105.03 um and a die of 107.19 um (11,490 um2, against 106.65 um without spares). The top's die follows the tile and the 134 um spine and is 463.158 x 350.46 um (162,318 um2). Both stay inside the die-area goals of 11,664 and 167,164 um2. Sign-off reads the tile's cell area as 7,851.4 um2 with the spares, and the top's as 9,197.3 um2.
+The tile's outline counts the spares. The floorplan adds the area of the grid's groups to the synthesized area times 1.04 before it sizes the core at 68%: 7,117.7 um2 of cells and 84.0 um2 of spares give a core of 105.03 um and a die of 107.19 um (11,490 um2, the same as in release 1.3). The top's die follows the tile and the 134 um spine and is 463.158 x 350.46 um (162,318 um2). Both stay inside the die-area goals of 11,664 and 167,164 um2. Sign-off reads the tile's cell area as 7,869.7 um2 with the spares, and the top's as 9,085.0 um2.
 
-The figures are those of record Release 1.3 sign-off.
+The figures are those of record Release 1.4 sign-off.
 
 Names
 ~~~~~
