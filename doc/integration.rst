@@ -319,26 +319,26 @@ The top has 17 chains. Chain 2t + k (t = 0 to 7, k = 0 or 1) runs from ``scan_in
      - length
    * - 2t, t = 0 to 7
      - core_clk
-     - 5,647
+     - 5,653
      - 613
-     - 6,260
+     - 6,266
    * - 2t + 1, t = 0 to 7 except chain 7
      - core_clk
-     - 5,646
+     - 5,652
      - 613
-     - 6,259
+     - 6,265
    * - 7
      - core_clk
-     - 5,646
-     - 603
-     - 6,249
+     - 5,652
+     - 604
+     - 6,256
    * - 16
      - pclk
      -
      - 1,966
      - 1,966
 
-The lengths are those of the release layouts (record Release 1.2 sign-off), with 173 lockup latches over the 16 core_clk chains, which add no shift cycle. The layout flows write each level's part on its final netlist, ``build/edgecheck/reports/scan_lengths.txt`` for the spine and ``build/edgecheck_tile/reports/scan_lengths.txt`` for the tile's two chains. The scan shift check shifted every chain of the release's final netlists with exactly these lengths, the odd core_clk chains inverting. No capture mode is timed, and no test patterns have been generated.
+The lengths are those of the release layouts (record Release 1.4 sign-off, from the scan shift check of the release call). The lockup latches on the 16 core_clk chains add no shift cycle. The layout flows write each level's part on its final netlist, ``build/edgecheck/reports/scan_lengths.txt`` for the spine and ``build/edgecheck_tile/reports/scan_lengths.txt`` for the tile's two chains. The scan shift check shifted every chain of the release's final netlists with exactly these lengths, the odd core_clk chains inverting. No capture mode is timed, and no test patterns have been generated.
 
 Memory BIST
 -----------

@@ -433,7 +433,7 @@ Each of these is one run at 8 threads, and small changes move the overflow by te
 
 Two features of the periphery made the rest. The load pins stand over the north tiles, and their port buffers went into the channel between tiles 5 and 6, the nearest rows, so global routing ran the bits along the die's edge to that channel. The north channels therefore have no rows, and the 1.08 um strip above the north tiles has no M2 to M5, so that each bit runs straight down on M7 over its tile. A load pin on the track of an M7 strap moves to the nearest free track once the grid is built. Every tile pin rises on M5 at the tile's edge and turns east or west within a few microns, where the gcells along both tile rows overflowed by a few tracks in every run, so the first 2.7 um of the spine along each tile row holds no rows.
 
-Global routing still stops about two rounds after no gcell edge is short of raw tracks, and leaves the last few tens of tracks over the adjusted capacity, all on edges with free tracks. The record gives the figure of each release run.
+Global routing still stops about two rounds after no gcell edge is short of raw tracks, and leaves up to a few tens of tracks over the adjusted capacity (5 at release 1.4), all on edges with free tracks. The record gives the figure of each release run.
 
 The die is 463.158 x 350.46 um (162,318 um2), within the die-area goal of 167,164 um2.
 
@@ -455,7 +455,7 @@ core_clk enters at the southwest corner. A trunk runs north along the west edge 
 
 Every clock tree of the engine is built of LVT cells alone. The tree builder would otherwise size most leaf buffers up to SLVT while the cells above them stay LVT, and a tree balanced at SS then comes apart at FF, where the two thresholds speed up by different amounts. SLVT cells are barred while the trees are built and allowed again for repair.
 
-Inside a tile the tree is built with a skew bound, in two passes. The branches behind the clock gates are built first, with 16x and 24x buffers, and the main tree then balances each gate by the delay behind it. Nearly every tile flop is gated, and the two widest gates (the kinematics datapath and the test units, about 1,000 registers each) set the depth: built in one pass their branches took about 110 ps and the tree 252 ps, and built first they take three levels. The tile's latency behind its clock pin, which its timing view gives as min_ and max_clock_tree_path, is 160 to 250 ps at SS and 100 to 155 ps at FF over the range of pin slews (release 1.2). The first tile built of LVT cells alone had a tree some 40 ps longer at SS than release 1.1's, and the release tile's is about 10 ps shorter, so the threshold class is not what sets the latency.
+Inside a tile the tree is built with a skew bound, in two passes. The branches behind the clock gates are built first, with 16x and 24x buffers, and the main tree then balances each gate by the delay behind it. Nearly every tile flop is gated, and the two widest gates (the kinematics datapath and the test units, about 1,000 registers each) set the depth: built in one pass their branches took about 110 ps and the tree 252 ps, and built first they take three levels. The tile's latency behind its clock pin, which its timing view gives as min_ and max_clock_tree_path, is 160 to 250 ps at SS and 100 to 155 ps at FF over the range of pin slews (release 1.2). The first tile built of LVT cells alone had a tree some 40 ps longer at SS than release 1.1's, and release 1.3's tile about 10 ps shorter. Release 1.4's tile, with 12 registers more, took 241 to 263 ps at the tree stage against release 1.3's 224 to 249 ps, so placement moves the latency by tens of ps, and the threshold class is not what sets it.
 
 The spine's registers, clock gates, lockup latches and the eight tile clock pins hang on one register tree under the root. The builder takes each tile pin as a sink with the tile's own latency from its view, so the tree balances the tiles' flops, not their pins, with the spine's registers, and a link register that launches into a tile does so with the flops that capture it. The gated branches are built first and the register tree then counts the time behind each gate, which balances gated registers against free ones. Each clock gate stands at the median of its registers. Each edge-table slot has three clock gates with one enable, one beside each group of its registers (the motion words, the start angles and the identifier), because a single gate for a slot's 261 registers, spread over about 150 by 117 um, made a branch of 120 to 160 ps that set the depth of the whole tree. The SRAM clock pins hang on the register tree rather than on a macro tree of their own.
 
