@@ -171,8 +171,8 @@ The walk's store rule, credits and tags were changed after the RTL freeze, becau
    * - W7
      - A tree outside the interface (an inner node at level 10, or a child index pointing back up) can push items past level 10 or never end.
      - low
-     - A touched inner node at level 10 ends the walk as a hit, and so does a read that would be the walk's 2,049th, so every task ends within 2,048 node reads and the engine reaches IDLE under HOLD within about 8.5 million core cycles (specification, Resets). A legal tree meets neither bound.
-     - the item store's level assertion in every run; no bench case walks a tree that loops
+     - A touched inner node at level 10 ends the walk as a hit, and so does a read that would be the walk's 2,049th, so every task ends within 2,048 node reads and the engine reaches IDLE under HOLD within the bound of the specification's Resets section. A legal tree meets neither bound.
+     - the item store's level assertion in every run; ``+test=apb_reset`` (its cut-update phase, also alone as ``+test=cut_update``), which judges edges on two mixed trees that loop and reads IDLE under HOLD within its own bound: a chain of fan-out one, whose walks end at the level bound, and a mix that fans out by eight, whose walks end at the read bound
 
 Release 1.1
 -----------

@@ -251,7 +251,7 @@ Both resets are active low, asserted asynchronously and released through a two-f
      - 4 pclk cycles with pclk running
      - clears CTRL, so HOLD reads 0 in the core within four pclk cycles and admission can start again. It ends any commit in progress, which leaves GEO_VALID clear if the commit's first word had cleared it, and clears LOAD_ERROR. The GEO registers keep their values and the core keeps running. While presetn is low, and until the registered reset tree has released the APB completer, no access is taken, no register is written, and ``apb_pready`` and ``apb_pslverr`` stay low. An access in progress when presetn falls, or started before the release, waits in its access phase and completes normally after it. A write is performed at that point, so a CTRL write of 1 that presetn met leaves HOLD set.
 
-A presetn alone in the middle of an update clears HOLD before the new tree and geometry are complete. The tree it leaves mixes old and new nodes and may loop, and admission can start again on it. A walk on such a tree that reaches a touched inner node at level 10, or would make its 2,049th node read, ends there as a hit, so every task ends, although the verdicts of those edges mean nothing. Once HOLD is set again, the engine reaches IDLE under HOLD within about 8.5 million core cycles, 8.1 ms (specification, Resets), and the update must then be run again from its start. After a core reset alone, we run the whole update procedure below before any edge is sent.
+A presetn alone in the middle of an update clears HOLD before the new tree and geometry are complete. The tree it leaves mixes old and new nodes and may loop, and admission can start again on it. A walk on such a tree that reaches a touched inner node at level 10, or would make its 2,049th node read, ends there as a hit, so every task ends, although the verdicts of those edges mean nothing. Once HOLD is set again, the engine reaches IDLE under HOLD within the bound that the specification derives (section Resets), and the update must then be run again from its start. Software that polls for IDLE waits that long before it treats the engine as stuck. After a core reset alone, we run the whole update procedure below before any edge is sent.
 
 Loading a tree and geometry
 ---------------------------

@@ -269,7 +269,11 @@ A clock gate that holds a register with reset state opens when that register's l
 
 A core reset alone clears GEO_VALID and the core's copy of HOLD, drops every queued and active edge, and leaves the tiles' geometry copies unread until the next commit. ``edge_ready`` stays low until a commit sets GEO_VALID again. A reset of the pclk side alone clears CTRL and ends any commit in progress. GEO_VALID then stays clear if the commit's first word had cleared it.
 
-A presetn that cuts a tree update clears HOLD, and admission can start again on a tree that mixes old and new nodes and may loop. The edges judged on it get verdicts that mean nothing, but every walk ends within its bounds (Tree walk). Once the core sees HOLD set again no edge is admitted, and at most 8 active edges of at most 511 tests each (depths 0 to 8) leave at most 4,088 tasks. Each ends within 2,048 node reads, about 8.4 million in all. A bank grants its tiles in round-robin order, so each tile gets a read at least every 8 cycles, and its 3 test units take at most 6 cycles for a node's 16 spheres, so the 8 tiles finish within about 8.5 million core cycles (8.1 ms at 1.05 GHz), the last task's 16,000 or so included. The engine therefore reaches STATUS.IDLE under HOLD within that bound, and the update must then be run again from its start.
+A presetn that cuts a tree update clears HOLD, and admission can start again on a tree that mixes old and new nodes and may loop. The edges judged on it get verdicts that mean nothing, but every walk ends within its bounds (Tree walk). Once the core sees HOLD set again no edge is admitted, and at most 8 active edges of at most 511 tests each (depths 0 to 8) leave at most 4,088 tasks, each of at most 2,048 node reads.
+
+A read costs the most when the walk must wait for it before its next read can leave, as in a depth-first walk or a chain of items with one child each. Such a read leaves the walk in cycle 0 and bids for its bank in cycle 3, behind the tile's port register, the transport register and the spine's request register. A tile has only one bidder and each bank grants in round-robin order, so the seven other tiles are granted before it at most once each, and the grant comes by cycle 10. The word reaches the walk four cycles after the grant, through the return register, the transport register and the tile's port register, so by cycle 14. The node is taken in the next cycle, its at most 16 spheres leave the selector in at most 6 groups of 3, and the last group's result comes 5 cycles after it left, so the node is done by cycle 26. The next read leaves in cycle 27 when a touched child takes the current item's place, or in cycle 28 when it comes from the item store. Reads that overlap cost less each, since every bid is granted within 8 cycles and a node's tests take at most 6. A task's walk therefore takes at most 2,048 x 28 = 57,344 cycles, and T = 57,600 cycles bounds the whole task on its tile, with the kinematics (79 steps), the task's and the result's transport, and up to 8 reads of the tile's previous walk still queued ahead of its first read. The bench's fan-out mix, whose walks end at the read bound, takes about 39 us a task at its clock of 0.952 ns, 20 cycles a read (Engine testbench, section Updates and resets): this count with no bank wait.
+
+The tiles need not share the tasks evenly, so the cycles until IDLE are counted in three kinds. In a cycle in which every tile holds a task, all eight are at work, and each task holds its tile for at most T cycles of its own, so there are at most 4,088 T / 8 = 511 T such cycles. A cycle in which some tile holds no task and a pick is made comes at most once a task, 4,088 times. In a cycle in which some tile holds no task and no pick is made, the list is empty or all 16 in-flight entries are taken, since a pick is made in every cycle with a free credit and a free in-flight entry while the list holds an entry (Scheduler). Every entry taken at such a cycle is free 2 T + 32 cycles later: its task waits on its tile behind at most one other, and a held entry waits for its ancestors, which are then on tiles or waiting for the result unit, and then at most 16 cycles for the result unit and 16 more for its own turn. Take stretches of 2 T + 32 cycles, each starting at the first such cycle after the last stretch ends. Each frees the entries of the 16 tasks that held them at its start, and no other stretch counts those tasks, so while the list holds an entry these cycles lie in at most 4,088 / 16, that is 255, stretches. Once the list is empty nothing is written into it again, and the tasks left end within one more stretch. In all the engine reaches STATUS.IDLE under HOLD within 511 T + 256 (2 T + 32) + 4,088 cycles, about 1,023 T or 59 million core cycles (56 ms at 1.05 GHz), while ``verdict_ready`` takes the verdicts, since an edge whose verdict cannot be queued stays active. The update must then be run again from its start.
 
 Updates during operation
 ~~~~~~~~~~~~~~~~~~~~~~~~
