@@ -290,7 +290,7 @@ A full update, as an APB sequence:
    * - 6
      - read STATUS
      -
-     - repeat until COMMIT_BUSY (bit 3) reads 0 and GEO_VALID (bit 1) reads 1
+     - repeat until COMMIT_BUSY (bit 3) reads 0 and GEO_VALID (bit 1) or COMMIT_ERROR (bit 4) reads 1. A presetn ends the commit without setting either bit, and a core reset after its last word clears both, so after either reset the update is run again from its start (Resets)
    * - 7
      - read STATUS
      -
@@ -300,7 +300,7 @@ A full update, as an APB sequence:
      - 0x0
      - admission starts again
 
-GEO_VALID reaches STATUS through a synchroniser and can lag COMMIT_BUSY by up to three pclk cycles, so step 6 polls for both. A write to a GEO register during a commit ends with ``apb_pslverr`` and leaves the word unchanged. If COMMIT_ERROR is set, either a core reset interrupted the commit, which leaves GEO_VALID clear, or its first word found admission running, which leaves GEO_VALID and the geometry in force as they were. LOAD_ERROR means a load to an address from 0xC00 up, which the engine takes and drops. Either is cleared by writing 0x4 (CLEAR_ERRORS) to CMD, after which the failed step is run again. The DMA's loads and the commit can run at the same time. An update of the geometry alone leaves out step 4, and an update of the tree alone leaves out steps 1, 5 and 6. The commit's length was not measured. It takes 37 exchanges of three words, each costing two synchroniser round trips between the clocks.
+COMMIT_BUSY is held on the pclk side, while GEO_VALID and COMMIT_ERROR reach STATUS through synchronisers of their own (interface, Registers), so step 6 waits for the commit's outcome as well as for COMMIT_BUSY. The core sets GEO_VALID or COMMIT_ERROR in the cycle in which it answers the last group, and COMMIT_BUSY clears two pclk cycles after that answer has passed its own synchroniser, so the read that ends step 6 already shows COMMIT_ERROR when a dropped commit left GEO_VALID set. A write to a GEO register during a commit ends with ``apb_pslverr`` and leaves the word unchanged. If COMMIT_ERROR is set, either a core reset interrupted the commit, which leaves GEO_VALID clear, or its first word found admission running, which leaves GEO_VALID and the geometry in force as they were. LOAD_ERROR means a load to an address from 0xC00 up, which the engine takes and drops. Either is cleared by writing 0x4 (CLEAR_ERRORS) to CMD, after which the failed step is run again, or the whole update after a core reset (Resets). The DMA's loads and the commit can run at the same time. An update of the geometry alone leaves out step 4, and an update of the tree alone leaves out steps 1, 5 and 6. The commit's length was not measured. It takes 37 exchanges of three words, each costing two synchroniser round trips between the clocks.
 
 Scan
 ----
